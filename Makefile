@@ -44,7 +44,7 @@ CORNERS := flow/corners.tcl flow/settings.tcl
 OPENROAD_GUI := openroad -no_splash -no_init -gui -exit -threads 7
 
 .PHONY: all synth floorplan global_place place ci ci-flow checks clean
-.PHONY: cts global_route route eco route_report gds
+.PHONY: cts global_route route eco eco_clock route_report gds
 all: place
 
 # Synthesis
@@ -133,10 +133,33 @@ $(BUILD)/final.odb: $(call stamps,$(BUILD)/routed.odb $(CORNERS) flow/libraries.
 	cat $(BUILD)/eco/summary.txt
 	grep -v '^swap ' $(BUILD)/eco_swap/summary.txt
 
+# Clock slew repair on the final database: the typical-corner slew of every
+# register and SRAM clock pin, a buffer for each far group of sinks on a leaf
+# net above the repair target, an incremental reroute of the touched clock
+# nets, and the slew and timing again on the new extraction. The stage fails
+# if a clock pin is still over the limit. The result, closed.odb and
+# closed.def, is the database that the reports, the GDS, the views and
+# sign-off read.
+eco_clock: $(BUILD)/closed.odb
+$(BUILD)/closed.odb: $(call stamps,$(BUILD)/final.odb $(CORNERS) constraints/func.sdc flow/eco_clock.tcl \
+		flow/clock_slew.tcl flow/extract.tcl flow/timing_summary.tcl)
+	@$(call start,eco_clock)
+	DB=$(BUILD)/final.odb SPEF=$(BUILD)/eco/final.spef OUT=$(BUILD)/eco_clock/over_before.txt \
+		$(OPENROAD) flow/clock_slew.tcl >> $$log 2>&1
+	$(OPENROAD) flow/eco_clock.tcl >> $$log 2>&1
+	DB=$@ SPEF=$(BUILD)/eco_clock/closed.spef $(OPENROAD) flow/extract.tcl >> $$log 2>&1
+	DB=$@ SPEF=$(BUILD)/eco_clock/closed.spef OUT=$(BUILD)/eco_clock/over_after.txt \
+		$(OPENROAD) flow/clock_slew.tcl >> $$log 2>&1
+	$(call finish,eco_clock)
+	cat $(BUILD)/eco_clock/summary.txt
+	tail -1 $(BUILD)/eco_clock/over_before.txt
+	tail -1 $(BUILD)/eco_clock/over_after.txt
+	grep -q ' over_limit 0 ' $(BUILD)/eco_clock/over_after.txt || { rm -f $@; exit 1; }
+
 # Timing of the routed design on extracted wires, and a picture. Kept apart
 # from routing, so that a failure here leaves the routed database in place.
 route_report: $(BUILD)/route/final_summary.txt
-$(BUILD)/route/final_summary.txt: $(call stamps,$(BUILD)/final.odb $(CORNERS) constraints/func.sdc \
+$(BUILD)/route/final_summary.txt: $(call stamps,$(BUILD)/closed.odb $(CORNERS) constraints/func.sdc \
 		flow/route_report.tcl flow/timing_summary.tcl flow/route_picture.tcl)
 	@$(call start,route_report)
 	$(OPENROAD) flow/route_report.tcl >> $$log 2>&1
@@ -149,9 +172,9 @@ $(BUILD)/route/final_summary.txt: $(call stamps,$(BUILD)/final.odb $(CORNERS) co
 
 # GDS from the DEF with the platform's layer map and cell layouts
 gds: $(BUILD)/final.gds
-$(BUILD)/final.gds: $(call stamps,$(BUILD)/final.odb flow/gds.py)
+$(BUILD)/final.gds: $(call stamps,$(BUILD)/closed.odb flow/gds.py)
 	@$(call start,gds)
-	klayout -b -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ >> $$log 2>&1
+	klayout -b -r flow/gds.py -rd def_file=$(BUILD)/closed.def -rd gds_file=$@ >> $$log 2>&1
 	$(call finish,gds)
 	tail -1 $$log
 
@@ -220,9 +243,9 @@ signoff: $(BUILD)/final.gds $(BUILD)/route/final_summary.txt
 	run() { name=$$1; shift; if "$$@"; then echo "PASS $$name" >> $$report; else echo "FAIL $$name" >> $$report; status=1; fi; }
 	run signoff signoff run signoff/mdet.toml -j 7
 	run floorplan $(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/global_place.odb
-	run fanout $(OPENROAD_PYTHON) scripts/fanout_report.py $(BUILD)/final.odb $(BUILD)/route/fanout.txt
-	run slvt $(OPENROAD_PYTHON) scripts/slvt_share.py $(BUILD)/final.odb
-	run scan_shift python3 scripts/scan_shift.py $(BUILD)/final.odb $(BUILD)/scan_chains.txt --work $(BUILD)/scan_final
+	run fanout $(OPENROAD_PYTHON) scripts/fanout_report.py $(BUILD)/closed.odb $(BUILD)/route/fanout.txt
+	run slvt $(OPENROAD_PYTHON) scripts/slvt_share.py $(BUILD)/closed.odb
+	run scan_shift python3 scripts/scan_shift.py $(BUILD)/closed.odb $(BUILD)/scan_chains.txt --work $(BUILD)/scan_final
 	run four_state scripts/four_state.sh
 	run bad_inputs tests/checks/run.sh $(BUILD) scan
 	run tracking_loop python3 scripts/tracking_loop.py
@@ -240,7 +263,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/route/final_summary.txt
 VIEWS := $(BUILD)/views
 .PHONY: views
 views: $(VIEWS)/readback.txt
-$(VIEWS)/readback.txt: $(call stamps,$(BUILD)/final.odb $(BUILD)/final.gds $(LIBRARIES) constraints/func.sdc \
+$(VIEWS)/readback.txt: $(call stamps,$(BUILD)/closed.odb $(BUILD)/final.gds $(LIBRARIES) constraints/func.sdc \
 		constraints/shift.sdc flow/extract.tcl flow/views.tcl flow/views_lef.py flow/views_check_lef.py \
 		flow/views_timing.tcl flow/views_ports.tcl flow/views_readback.tcl tests/cases/views/mdet_top.v \
 		tests/cases/views/mdet_top.sdc tests/cases/views/bad_abstract.lef)
@@ -249,14 +272,14 @@ $(VIEWS)/readback.txt: $(call stamps,$(BUILD)/final.odb $(BUILD)/final.gds $(LIB
 	rm -rf $(VIEWS)/* $$work
 	cp $(BUILD)/final.gds $(VIEWS)/mdet.gds
 	$(OPENROAD) flow/views.tcl >> $$log 2>&1
-	$(OPENROAD_PYTHON) flow/views_lef.py $(BUILD)/final.odb $$work/abstract.lef $(VIEWS)/mdet.lef >> $$log 2>&1
+	$(OPENROAD_PYTHON) flow/views_lef.py $(BUILD)/closed.odb $$work/abstract.lef $(VIEWS)/mdet.lef >> $$log 2>&1
 	python3 flow/views_check_lef.py $(VIEWS)/mdet.lef | tee -a $$log
 	if python3 flow/views_check_lef.py tests/cases/views/bad_abstract.lef > $$work/bad_abstract.txt 2>&1; then
 		echo "views: the LEF check passes its bad input"
 		exit 1
 	fi
 	grep "^views_check_lef: FAIL" $$work/bad_abstract.txt
-	DB=$(BUILD)/final.odb SPEF=$(VIEWS)/mdet.spef $(OPENROAD) flow/extract.tcl >> $$log 2>&1
+	DB=$(BUILD)/closed.odb SPEF=$(VIEWS)/mdet.spef $(OPENROAD) flow/extract.tcl >> $$log 2>&1
 	ln -s mdet.spef $(VIEWS)/mdet_ss.spef
 	ln -s mdet.spef $(VIEWS)/mdet_ff.spef
 	for corner in slow fast; do
@@ -309,5 +332,5 @@ BENCH_LOGS ?= build/signoff/mdet/bench
 .PHONY: report
 report:
 	mkdir -p $(BUILD)/report
-	$(OPENROAD_PYTHON) scripts/latency_fanout_report.py --placed $(BUILD)/place.odb --routed $(BUILD)/final.odb \
+	$(OPENROAD_PYTHON) scripts/latency_fanout_report.py --placed $(BUILD)/place.odb --routed $(BUILD)/closed.odb \
 		--bench $(BENCH_LOGS) --run $(REPORT_RUN) --out $(BUILD)/report/latency-fanout.rst

@@ -1,6 +1,6 @@
 # Picture of the routed design
 set out $::env(BUILD)
-read_db $out/final.odb
+read_db $out/closed.odb
 set box [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 

@@ -1,6 +1,6 @@
 # Timing of the routed design on extracted wires at both corners
 set out $::env(BUILD)
-read_db $out/final.odb
+read_db $out/closed.odb
 source flow/corners.tcl
 source flow/settings.tcl
 source flow/timing_summary.tcl

@@ -3,7 +3,7 @@ set out $::env(BUILD)
 set views $out/views
 set work $out/views_work
 file mkdir $views $work
-read_db $out/final.odb
+read_db $out/closed.odb
 source flow/libraries.tcl
 
 # Abstract. Its obstructions are the bounding box of each occupied layer's

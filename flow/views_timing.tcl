@@ -8,7 +8,7 @@ set mode $::env(MODE)
 set process [dict get {slow SS fast FF} $corner]
 set suffix [string tolower $process]
 file mkdir $views/sdc $views/timing $views/lib $work
-read_db $out/final.odb
+read_db $out/closed.odb
 
 # This corner's Liberty alone, because with both corners loaded the model of
 # the fast corner can take the slow corner's clock latency

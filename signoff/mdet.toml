@@ -5,7 +5,7 @@ patience = 4
 
 [files]
 synth = "build/mdet/synth.v"
-odb = "build/mdet/final.odb"
+odb = "build/mdet/closed.odb"
 gds = "build/mdet/final.gds"
 
 [[macro]]
