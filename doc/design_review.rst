@@ -258,6 +258,17 @@ the faults below. Each was fixed at its cause before the next build.
      - tracker unit bench (all 49,152 mantissas, bit-exact with the model),
        global route of route-3 (rsqrt paths gone from the worst list),
        route-4
+   * - C9
+     - The tree builder gave two leaf buffers of the tracker engine's start
+       branch (48 registers behind one clock gate) two groups of sinks 40 to
+       50 um apart each, with the buffer between them. In route-4 ten
+       ``step_size`` registers saw 68.3 ps of clock slew at TT against 60.
+     - serious
+     - A scripted ECO stage on the final database (``flow/eco_clock.tcl``)
+       gives the far group of each leaf net over 55 ps a buffer of its own
+       and reroutes the touched clock nets. The tree step is unchanged.
+     - ``runs/route-5.rst`` (two trials), ``flow/clock_slew.tcl`` in the
+       stage, sign-off clocks check of route-5
 
 Review of the changed specification
 -----------------------------------

@@ -179,3 +179,13 @@ the worst of SS and FF once the tree is built.
      - 0 router markers
      - 21,648 (global route)
      - route-4.rst
+   * - route-5
+     - route-4's build continued at 8365e75 (clock slew ECO stage), 101,512 cells
+     - final database, GDS and a whole sign-off run
+     - +5.6
+     - 0.000
+     - +1.3 (FF)
+     - 0
+     - 0 router markers
+     - 21,648 (global route)
+     - route-5.rst
