@@ -10,13 +10,12 @@ resets and scan sit on the west edge. Supplies enter on M9. This build has
 four front-end multipliers (``NUM_CMUL`` = 4), so each copy takes one vector
 every four core cycles (*Interface*, section Equalizer input).
 
-Most figures here come from run route-2, the layout of the netlist frozen
-at commit 1109eaa: its final database (``final.odb``, the routed design after
-the ECO stage) and its whole sign-off run. The scan chains and the clock
-arrivals come from route-4, the build of the third freeze (011a2d8), whose
-sign-off run did not finish. Neither is signed off, and the misses stand in
-``signoff/pending``. The outline, the pins and the power grid are the same
-in both.
+Most figures here come from run route-5, the layout of the netlist frozen
+at commit 011a2d8: its final database (``closed.odb``, the routed design
+after the ECO and the clock slew repair) and its whole sign-off run. The
+outline and the pins are as fixed at the second freeze and were read from
+route-2's final database; the LEF check of route-5's views counts the same
+pins and supply shapes (runs/views-3.rst).
 
 
 Outline and pins
@@ -153,7 +152,7 @@ block's ``clk`` early by the block's own insertion delay, so that the block's
 registers and those of the equalizer and the demapper see the same edge. Any
 difference between the two comes out of the port budgets.
 
-.. list-table:: Mean clock arrival at the registers (route-4 clocks check, extracted)
+.. list-table:: Mean clock arrival at the registers (route-5 clocks check, extracted)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -170,9 +169,10 @@ difference between the two comes out of the port budgets.
      - 58.1
      - 46.5
 
-In route-4 every port register arrives within 14.3 ps of the mean, inside
-the allowed skew (route-2: 12.3 ps, at the ``vd_valid`` input register,
-against 44.4 ps allowed).
+In route-5 every port register arrives within 14.2 ps of the mean (shift
+mode; 11.2 ps in the functional mode at SS, at the ``dec_valid`` output
+register), inside the allowed skew (44.4 ps in the functional mode, 200 ps
+in the shift mode).
 
 
 Clocks and resets
@@ -336,15 +336,14 @@ would not fit inside the core, whose east edge is at x = 247.968 um, so
 
 The specification's static IR drop limit is 3% per rail, and the drop inside
 the block adds to the drop in the parent's grid up to the M9 pins, so the two
-share the limit. Sign-off's ir check of route-2 fed ``VDD`` over its 11 M9
+share the limit. Sign-off's ir check of route-5 fed ``VDD`` over its 11 M9
 pins and ``VSS`` over its 12, with the workload's power at TT (43.9 mW).
-Sign-off's power check gives each SRAM 3.16 mW, and the ir check's current
-map carries 6.16 mW for each, so the drop near the SRAMs leans to the safe
-side. The ir check reports its percentage against the TT supply of 0.70 V,
-whereas the specification sets the limit at the SS supply of 0.63 V
-(18.9 mV). We take the tighter reading.
+Sign-off's power check of route-5 gives the four SRAMs 24.6 mW
+(6.16 mW each) from their Liberty, an estimate. The ir check reports its
+percentage against the TT supply of 0.70 V, whereas the specification sets
+the limit at the SS supply of 0.63 V (18.9 mV). We take the tighter reading.
 
-.. list-table:: Static IR drop and the parent's share (route-2 sign-off run, estimate)
+.. list-table:: Static IR drop and the parent's share (route-5 sign-off run, estimate)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -359,10 +358,10 @@ whereas the specification sets the limit at the SS supply of 0.63 V
      - 2.13%
      - 5.5 mV (0.87%)
    * - ``VSS``
-     - 12.6 mV
-     - 1.80%
-     - 2.00%
-     - 6.3 mV (1.00%)
+     - 12.5 mV
+     - 1.79%
+     - 1.98%
+     - 6.4 mV (1.02%)
 
 The worst point of both rails lies at the third SRAM from the west
 (``u_history.g_bank[2]``, x = 204.906 um, y = 44.064 um). The parent's grid
@@ -403,10 +402,10 @@ order from ``scan_in`` to ``scan_out`` to ``build/mdet/scan_chains.txt``,
 which changes with every placement, so the test team must take it from the
 same run as the netlist. The SRAMs are not in any chain.
 ``scripts/scan_shift.py`` flushes all 17 chains in gate-level simulation. It
-passed on route-1's final database (see its record) and on route-2's
-placed and final databases (``python3 scripts/scan_shift.py
-build/mdet/final.odb build/mdet/scan_chains.txt``: 17 chains, 759 shifts at
-4.0 ns, PASS). No ATPG has been run, and no fault coverage is claimed.
+passed on route-1's final database (see its record), on route-2's
+placed and final databases, and in route-5's ``make signoff`` on its final
+database (``python3 scripts/scan_shift.py build/mdet/closed.odb
+build/mdet/scan_chains.txt``: 17 chains, 760 shifts at 4.0 ns, PASS). No ATPG has been run, and no fault coverage is claimed.
 
 
 Views
@@ -470,7 +469,7 @@ the power and the IR drop above. The SRAM has no layout either, so the
 parent's DRC and LVS see the four SRAMs as black boxes.
 
 
-Figures of route-2
+Figures of route-5
 ------------------
 
 .. list-table::
@@ -482,26 +481,29 @@ Figures of route-2
      - Source
    * - Latency, ``eq_valid`` to ``dec_valid``
      - 19 cycles (16.889 ns at 888.9 ps), fixed, limit 26
-     - testbench runs of the sign-off run of route-2
+     - testbench runs of the sign-off run of route-5 (runs/latency-fanout.rst)
    * - Loads per decision or factor register
-     - 14 on decisions, 13 on the active factors, 12 on the shadow and 12
+     - 14 on decisions, 10 on the active factors, 14 on the shadow and 10
        on the working copy, limit 16
-     - ``scripts/fanout_report.py`` on the final database of route-2
+     - ``scripts/fanout_report.py`` on the final database of route-5
    * - Setup at SS, extracted
-     - WNS -48.6 ps, TNS -0.21 ns on 13 endpoints (not met)
-     - sign-off run of route-2
+     - WNS +5.6 ps, TNS 0
+     - sign-off run of route-5
    * - Hold, extracted
-     - +10.4 ps at SS, +2.1 ps at FF
-     - sign-off run of route-2
+     - +12.9 ps at SS, +13.0 ps at TT, +1.3 ps at FF
+     - sign-off run of route-5
+   * - Clock pin slew at TT
+     - 52.0 ps, limit 60
+     - sign-off run of route-5
    * - Power, workload at TT (estimate)
      - 43.9 mW for one copy, at one vector every four cycles
-     - sign-off run of route-2
+     - sign-off run of route-5
    * - Static IR drop (estimate)
-     - 13.4 mV on ``VDD``, 12.6 mV on ``VSS``
-     - sign-off run of route-2
+     - 13.4 mV on ``VDD``, 12.5 mV on ``VSS``
+     - sign-off run of route-5
    * - Placed cells, utilization
-     - 117,964 cells, 57.8%
-     - sign-off run of route-2
+     - 115,899 cells, 57.3%
+     - sign-off run of route-5
    * - Throughput at ``NUM_CMUL`` = 4
      - one vector every 4 cycles
-     - testbench workload run in the sign-off run of route-2
+     - testbench workload run in the sign-off run of route-5

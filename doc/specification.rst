@@ -846,6 +846,15 @@ checks every chain.
 Estimates and fixed figures
 ---------------------------
 
+Release 1.0 is declared at commit cb06e55: the RTL of the third freeze
+(011a2d8) and the flow with the clock slew repair after the ECO (8365e75).
+``make signoff`` on a checkout of cb06e55 gave SIGNOFF PASS for ``mdet``, as
+did ``signoff run signoff/mdet.toml --release`` on the same database (run
+route-5). The stages up to the ECO were built from an empty folder at
+de792f3 (route-4) from inputs that have not changed since. Two of the
+specification's own targets stay open (see Known limitations and
+``signoff/pending``): the tracking loop's drift of Q, and the cell count.
+
 RTL freeze is declared again at commit 011a2d8, the RTL of runs route-3 and
 route-4. The first freeze (commit 50e1371, the RTL of place-6 to route-1) held
 the block at eight multipliers, and the second (commit 1109eaa, route-2) had

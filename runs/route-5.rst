@@ -144,3 +144,60 @@ in route-4 at +3.7 ps, gains from the later capture clock of the moved
 registers lose the same amount of hold.
 
 .. image:: img/route-5.png
+
+Sign-off
+--------
+
+Two sign-off runs read route-5's database. The first, ``signoff run
+signoff/mdet.toml -j 7 --record`` on a checkout of b7df21e, wrote
+``runs/signoff.csv``; its only failure was the ``mdet:clocks`` row, which had
+nothing left to cover, and the row went (cb06e55). ``make signoff`` on a
+checkout of cb06e55 in the same build folder then found every stage up to
+date and ran the sign-off command and the own checks. Its sign-off run, with
+the locked limits in place beside the checkout:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, bench, coverage, crossings, equiv, grid,
+         lvs, macros, placement, parasitics, gatesim, slack, corners, power,
+         electrical, rtl, ir, constrained, clocks, exceptions, sdc, drc, mutants,
+         routing, goals, record
+   N/A   rebuilt, frozen, antenna, levels, faults
+   clocks: slew/func/TT 52.03 ps (at most 60), u_history.write_data[43]_reg/CLK; 0 of 11609 pins over
+           port_skew/func/SS/clk 11.2 ps (at most 44.4), u_reorder.dec_valid_reg/CLK
+   figures: setup_slack_ns=0.005613 hold_slack_ns=0.001282 power_mw=43.907
+            cell_area_um2=15918 wire_length_um=5.4118e+05 synth_cells=1.034e+05
+   SIGNOFF PASS mdet: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Sign-off's slack check gives setup +5.6 ps at SS, and hold +12.9 ps at SS,
++13.0 ps at TT and +1.3 ps at FF, in both modes. The worst clock pin is now
+a history register of the ungated tree, which the ECO did not touch.
+
+``signoff run signoff/mdet.toml --release --out build/signoff_release`` on
+the same checkout and database, beside it, ended the same way:
+``SIGNOFF PASS mdet: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``.
+
+Own checks in ``make signoff``
+------------------------------
+
+.. code-block:: text
+
+   PASS signoff      PASS floorplan    PASS fanout     PASS slvt
+   PASS scan_shift   PASS four_state   PASS bad_inputs FAIL tracking_loop
+   PASS formal       PASS report       PASS views
+   fanout_report: 104 decision registers, most loads 14; 1572 factor registers, most 10;
+     1712 shadow registers, most 14; 936 working registers, most 10: PASS (limit 16)
+   slvt_share: 115899 cells, LVT 54810, RVT 53073, SLVT 8016 (6.9%, limit 35%): PASS
+   scan_shift: 17 chains, 760 shifts at 4.0 ns, 277 s: PASS
+
+``tracking_loop`` fails on the drift of Q, as listed in ``signoff/pending``;
+the RTL has no norm correction. The views target was up to date: ``make
+views`` had run in the same folder beside the first sign-off run
+(runs/views-3.rst). The latency and fanout report was written again with
+``REPORT_RUN=route-5`` for runs/latency-fanout.rst.
+
+The stages up to ``eco`` were not run again in this folder, so no build of
+cb06e55 from an empty folder exists; route-4 built those stages from an
+empty folder at de792f3, and make's content stamps found none of their
+inputs changed.

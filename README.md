@@ -16,33 +16,35 @@ with four complex multipliers in the front end (`NUM_CMUL` = 4). The
 8-multiplier schedule, one vector every two cycles, stays behind the
 parameter (`make bench8`).
 
-![Routed layout](runs/img/route-4.png)
+![Routed layout](runs/img/route-5.png)
 
-The picture is the final database of run route-4 (250.128 um by 158.220 um,
+The picture is the final database of run route-5 (250.128 um by 158.220 um,
 power wires hidden): the tracker fills the west half, the four SRAMs stand
 along the south edge in the east.
 
 ## Status
 
-**Not signed off.** Route-4, the build of the third RTL freeze (commit
-011a2d8) with the flow of de792f3, ran `make signoff` from a clean clone of
-de792f3. It reached the final database and GDS: routed with no router
-marker, repaired by the ECO, rerouted and closed by three threshold swaps.
-Its sign-off run (`signoff run signoff/mdet.toml --record`, started by hand
-in place of the target's own so that it renews `runs/signoff.csv`) was
-stopped before it finished. The checks that had ended pass: size,
-structure, bench, design, crossings, placement, coverage, equivalence with
-the synthesized netlist, grid, gate-level simulation, mutants, LVS, DRC, IR
-drop, macros, power, electrical, parasitics, corners and the three
-constraint checks, and the slack check passes every
-timing item (setup +3.7 ps at SS, hold +5.6 ps at FF), failing only on the
-stale `mdet:slack` row, now removed. A separate run of the clocks check
-fails on clock pin slew: 68.3 ps at TT against 60 on 10 register clock pins
-(`mdet:clocks` in `signoff/pending`); the whole run agrees. The RTL
-comparison, routing, goals and the record check did not finish, so the
-`rtl` row stays listed. Route-3, the first build of this RTL, was stopped
-by a machine stop in detailed routing. Release 1.0 is not declared: it
-waits for a whole `make signoff` that gives the figures below.
+**Signed off: SIGNOFF PASS for `mdet`, release 1.0 at commit cb06e55.**
+`make signoff` on a checkout of cb06e55 gave SIGNOFF PASS (29 checks passed,
+5 not applicable), and so did `signoff run signoff/mdet.toml --release` on
+the same database. One of the project's own checks fails, as listed:
+`tracking_loop` (below).
+
+Route-5 is route-4's build of the third RTL freeze (commit 011a2d8),
+continued at commit 8365e75 with one new stage after the ECO: a clock slew
+repair on the routed database (`flow/eco_clock.tcl`), which gave two groups
+of far clock sinks a buffer of their own and rerouted four clock nets. Every
+stage up to the ECO is route-4's, built with 7 threads from a clean clone of
+de792f3 into an empty build folder; make found their inputs unchanged at
+8365e75 and did not run them again. Its sign-off run with `--record`
+(runs/signoff.csv) passed every check but for the stale `mdet:clocks` row,
+which was then removed. `make signoff` then ran on a checkout of cb06e55 in
+the same build folder: it found every stage up to date, and gave SIGNOFF PASS
+and the own checks' verdicts (floorplan, fanout, SLVT, scan shift, four-state,
+bad inputs, write_go proof, latency and fanout report and views pass;
+`tracking_loop` fails). A build of cb06e55 from an empty folder has not been
+run; route-4's was, at de792f3, and no input of the stages it built has
+changed since.
 
 RTL freeze was declared again at commit 011a2d8, with the outline kept as
 fixed at the second freeze: a die of 250.128 x 158.220 um (39,575.3 um2,
@@ -50,42 +52,41 @@ inside the locked 41,015.3 um2) and a core of 245.808 x 153.900 um.
 doc/specification.rst gives the reasons for each change since the first
 freeze (50e1371, eight multipliers) and the second (1109eaa).
 
+Figures from route-5's sign-off run (`signoff run signoff/mdet.toml
+--record` on a checkout of b7df21e, whose flow is that of 8365e75) unless a
+row says otherwise:
+
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, extracted | 888.9 ps | setup WNS +3.7 ps, TNS 0 (sign-off's slack check) | route-4, de792f3 |
-| Hold at SS, TT and FF, extracted | met, with margin | SS +15.9 ps, TT +11.3 ps, FF +5.6 ps (sign-off; under the flow's own 8 ps margin at FF) | route-4, de792f3 |
-| Port budgets (eq 400, dec 355, vd 445, AHB 1,250 ps) | in the SDC through `at_mean_arrival` | met; port registers at most 14.3 ps from the mean clock arrival | route-4 (clocks check) |
-| Clock insertion and spread at SS, extracted | | mean 418.2 ps, skew 70.3 ps | route-4 (clocks check) |
-| Clock pin slew | at most 60 ps | 68.3 ps at TT on 10 of 11,609 pins (not met) | route-4 (clocks check) |
-| Vector in to decisions out | at most 26 cycles, fixed | 19 cycles on every vector of every run | bench of CI on 9911984 (same RTL) |
-| Throughput (interval x multipliers) | at most 16 | 4 x 4 = 16 (one vector every four cycles) | bench workload of CI on 9911984 |
-| Loads per decision or factor register | at most 16 | 14 on a decision register, 10 on an active factor register, 14 on the shadow | route-4, `scripts/fanout_report.py` on the final database |
-| SLVT share | at most 35% | 6.9% (8,016 of 115,897 cells), `scripts/slvt_share.py` on the final database | route-4 |
+| Core clock at SS, 0.63 V, 100 C, extracted | 888.9 ps | setup WNS +5.6 ps, TNS 0 | route-5, 8365e75 |
+| Hold at SS, TT and FF, extracted, 8 ps hold uncertainty included | met | SS +12.9 ps, TT +13.0 ps, FF +1.3 ps (under the flow's own 8 ps repair margin at FF) | route-5, 8365e75 |
+| Port budgets (eq 400, dec 355, vd 445, AHB 1,250 ps) | in the SDC through `at_mean_arrival` | met; port registers at most 14.2 ps from the mean clock arrival | route-5 (clocks check) |
+| Clock insertion and spread at SS, extracted | | mean 418.3 ps, skew 70.3 ps | route-5 (clocks check) |
+| Clock pin slew at TT | at most 60 ps | 52.0 ps, 0 of 11,609 pins over | route-5 (clocks check) |
+| Vector in to decisions out | at most 26 cycles, fixed | 19 cycles on every vector of every run | route-5 (bench check) |
+| Throughput (interval x multipliers) | at most 16 | 4 x 4 = 16 (one vector every four cycles) | route-5 (bench workload) |
+| Loads per decision or factor register | at most 16 | 14 on a decision register, 10 on an active factor register, 14 on the shadow, 10 on the working copy | route-5, `scripts/fanout_report.py` on the final database |
+| SLVT share | at most 35% | 6.9% (8,016 of 115,899 cells), `scripts/slvt_share.py` on the final database | route-5 |
 | Starting utilization | 54% | 54.0% at the derivation, 53.6% with route-4's netlist in the fixed outline | floorplan of route-4 |
-| Cells | about 50,000 planned (corrected to the measured 101,512), ceiling 100,000 | 101,512 synthesized (tracker 53,081) | synthesis of route-4, de792f3 |
-| Outline | about 1.6:1, long edge north, at most 41,015.3 um2 | die 250.128 x 158.220 um (39,575.3 um2), core 245.808 x 153.900 um | route-4 |
-| Power, workload at 888.9 ps | recorded | 43.9 mW in route-2 (TT; the SRAMs' share rests on their Liberty, an estimate) | route-2 |
-| Static IR drop per rail, fed from the M9 pins | 3% | ir check passes on route-4; 1.91% in route-2 against the TT supply (an estimate) | route-2, route-4 |
-| Detailed routing | no marker | 0 router markers after the ECO's reroute; DRC and LVS pass | route-4 |
+| Cells | about 50,000 planned (corrected to the measured 101,512), ceiling 100,000 | 101,512 synthesized (tracker 53,081; sign-off's count of the netlist 103,396) | synthesis of route-4, de792f3 |
+| Outline | about 1.6:1, long edge north, at most 41,015.3 um2 | die 250.128 x 158.220 um (39,575.3 um2), core 245.808 x 153.900 um | route-5 |
+| Power, workload at 888.9 ps | recorded | 43.9 mW at TT (SRAMs 24.6 mW from their Liberty, an estimate) | route-5 |
+| Static IR drop per rail, fed from the M9 pins | 3% | VDD 1.91%, VSS 1.79% against the TT supply (an estimate) | route-5 |
+| Detailed routing | no marker | 0 router markers; DRC (no rule beyond a stock block's) and LVS pass | route-5 |
 
 What is closed: the specification with the four-multiplier schedule, the
 bit-exact model, the RTL, the ten-run testbench with mutants and coverage,
 the constraints of both modes, the flow from synthesis to GDS with its
-floorplan, grid, scan chains, clock trees, ECO and threshold swaps, the
-latency and fanout report, and the hand-off views with their read-back
-(route-2, runs/views-2.rst). What is open is listed in `signoff/pending`
-with its figure:
+floorplan, grid, scan chains, clock trees, ECO, threshold swaps and clock
+slew repair, the latency and fanout report, and the hand-off views with
+their read-back (runs/views-3.rst). What is open is listed in
+`signoff/pending` with its figure; sign-off does not judge these two rows,
+which belong to the project's own targets:
 
-- `clocks`: clock pin slew at TT of 68.3 ps against 60 on 10 register clock
-  pins in route-4 (47.1 ps in route-2); the net behind them is not yet
-  diagnosed.
-- `rtl`: listed from route-2 until a sign-off run judges route-4. The
-  history unit's arrays that broke the RTL comparison are packed vectors.
 - `tracking_loop`: the drift of Q from orthonormality (1.32e-1 after 100,000
   runs against 3.9e-3). The cause is found and a norm correction is modelled
   (`scripts/tracking_loop.py --norm-correction` passes at 5.4e-4); it is not
-  yet in the RTL. The step limit keeps the loop stable at a 15-codeword
-  delay.
+  in the RTL. The step limit keeps the loop stable at a 15-codeword delay.
 - `cell_count`: 101,512 synthesized cells against the planned 50,000, with
   the tracker (53,081) as the cause.
 
@@ -95,28 +96,35 @@ k-induction (`make formal`, `tests/formal/write_go/`). It still breaks the
 specification's rule that an idle SRAM keeps `ce_in` low, which no port
 shows. `m_normalize` stuck at 1 in `rtl/mdet_tracker_power.sv` survives too:
 reading shows that every extra write it makes is overwritten before use, but
-its proof at the tracker's ports did not finish, so it stays a survivor. The
-third survivor of route-2's run, in the swap table's reset value, is gone
-with the code it was in; no new one appeared.
+its proof at the tracker's ports did not finish, so it stays a survivor.
 
 Known weaknesses, found in these runs:
 
+- Hold at FF is +1.3 ps in route-5, inside the 8 ps hold uncertainty that
+  the SDC carries but under the 8 ps margin to which the flow's ECO repairs:
+  the clock slew repair delays the capture clock of fifteen `decisions`
+  registers, whose scan inputs are the closest paths (runs/route-5.rst).
+  Flat timing at the level above read hold 4 to 6 ps worse elsewhere; a
+  parent should time hold across this block flat.
+- The cause of the clock slew miss sits in the tree step: the tree builder
+  gave two leaf buffers of a 48-register gated branch two sink groups 40 to
+  50 um apart each. The repair is an ECO on the routed database; the tree
+  step itself is unchanged, so a new placement can show it again, and the
+  ECO stage then repairs it again or fails.
 - The ECO routes every signal net again, because a partial reroute stopped
   with DRT-1231 (runs/eco-trial.rst). It costs a full detailed route (about
   100 minutes on this machine) and moves wires after the repair, so the
   threshold swaps after it (`flow/eco_swap.tcl`) must take up what the
-  reroute loses.
+  reroute loses. The clock slew stage's partial reroute of four clock nets
+  routed clean, but took 41 minutes.
 - In route-4 the hold repair after the tree put a buffer on the output of
   the tracker engine's job register, in front of the job decode, where it
   delays every setup path from that register (runs/route-4.rst).
 - The Liberty models from `make views` carry no OCV derate and read up to
-  32 ps more hold slack than flat timing (runs/views-2.rst): time hold across
-  the block's edge flat.
+  32.5 ps more setup and 32.4 ps more hold slack than flat timing
+  (runs/views-3.rst): time hold across the block's edge flat.
 - The trunk rule has double spacing but minimum width: ASAP7's width tables
   allow no width between the minimum and five times it.
-- `runs/signoff.csv` holds route-2's figures, so the sign-off's record check
-  fails on a run whose figures moved until it is run once with `--record`
-  and the file is committed.
 - route-3's hand-read global-route setup (-14.0 ps) differs from route-4's
   repeat (-8.2 ps) of the same inputs; route-3's files are lost, so the
   cause is not known.
@@ -131,8 +139,9 @@ check must fail on a bad input) and `signoff run --early` on the placed
 database. The function half runs the four-state reset check, the write_go
 proof and `signoff run signoff/mdet.toml --only
 lock,design,bench,coverage,mutants`. It took 21.4 minutes on a clean clone of
-cfc9e9e with an empty HOME and 14 cores to itself, and 31.5 minutes on
-9911984 pinned to 7 cores while a flow run used the others. Coverage stands
+cfc9e9e with an empty HOME and 14 cores to itself, 31.5 minutes on
+9911984 and 37 minutes on b7df21e, each pinned to 7 cores while a flow run
+used the others. Coverage stands
 at 97.5% of lines and 94.5% of branches.
 
 `make signoff` rebuilds every stage from the committed files (about three and
@@ -154,8 +163,10 @@ the latency and fanout report and the hand-off views. Each verdict goes to
 | `make cts` | clock trees, latency balancing, SRAM clock buffers, repair at SS and FF |
 | `make global_route` | global route, setup repair on its wires, congestion picture |
 | `make route` | detailed routing, antenna check, filler cells |
-| `make eco` | slew, capacitance, fanout, setup and hold repair on the extracted routed design, routing again, then threshold swaps on the rerouted extraction where setup still misses; the final database |
+| `make eco` | slew, capacitance, fanout, setup and hold repair on the extracted routed design, routing again, then threshold swaps on the rerouted extraction where setup still misses |
+| `make eco_clock` | clock pins over 55 ps at TT get a buffer for their far group of sinks, the touched clock nets are rerouted; the final database `closed.odb` |
 | `make route_report` | extracted timing of the final database and the layout picture |
+| `flow/clock_slew.tcl` | clock pin slew at TT over the repair target (`DB=... SPEF=... OUT=... openroad flow/clock_slew.tcl`) |
 | `make gds` | GDS streamed with KLayout from the platform's layer map |
 | `make views` | GDS, LEF abstract, netlists, SDC, SPEF, extracted timing and Liberty models at SS and FF, and their read-back |
 | `make report` | latency and loads on every decision and factor register after placement and after routing |
