@@ -8,7 +8,11 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export BUILD := build/mdet
 LOGS := $(BUILD)/logs
-OPENROAD := openroad -no_splash -no_init -exit -threads 7
+# Flow runs use a fixed thread count, because a result can differ with it.
+# CI, which has its machine to itself, sets THREADS=14. The count is an input
+# of every OpenROAD stage, so a build folder never mixes counts.
+THREADS ?= 7
+OPENROAD := openroad -no_splash -no_init -exit -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -no_init -exit
 
 # Each stage logs to LOGS/<stage>.log, shows its tail when a step fails, and
@@ -39,9 +43,11 @@ $(STAMPS)/%.sha256: % FORCE
 FORCE:
 .PRECIOUS: $(STAMPS)/%.sha256
 
-LIBRARIES := flow/libraries.tcl flow/settings.tcl
-CORNERS := flow/corners.tcl flow/settings.tcl
-OPENROAD_GUI := openroad -no_splash -no_init -gui -exit -threads 7
+LIBRARIES := flow/libraries.tcl flow/settings.tcl $(BUILD)/threads
+CORNERS := flow/corners.tcl flow/settings.tcl $(BUILD)/threads
+OPENROAD_GUI := openroad -no_splash -no_init -gui -exit -threads $(THREADS)
+$(BUILD)/threads: FORCE
+	@mkdir -p $(BUILD); echo $(THREADS) | cmp -s - $@ || echo $(THREADS) > $@
 
 .PHONY: all synth floorplan global_place place ci ci-flow checks clean
 .PHONY: cts global_route route eco eco_clock route_report gds
@@ -188,11 +194,12 @@ ci-flow: $(BUILD)/global_place.odb
 	grep '^ci_check' $$log
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/global_place.odb
 
-# The layout half and the function half run side by side on 7 cores each;
-# CI has its machine to itself.
+# The layout half and the function half run side by side on 7 cores each.
+# CI has its machine to itself, and the function half ends within the
+# layout half's synthesis, so OpenROAD takes 14 threads there.
 .PHONY: ci-layout ci-function
 ci:
-	$(MAKE) -j 2 --output-sync=target ci-layout ci-function
+	$(MAKE) -j 2 --output-sync=target THREADS=14 ci-layout ci-function
 
 ci-layout: ci-flow bad_inputs
 	signoff run signoff/mdet.toml -j 7 --early $(BUILD)/global_place.odb --out build/signoff_early
