@@ -10,11 +10,11 @@ ERROR_BITS = 15
 COEFF_FRACTION = 14
 COEFF_ONE = 1 << COEFF_FRACTION
 
-# Norm correction of Q between the sweeps: a planned change that the RTL does
-# not have yet, so it is off unless a study turns it on. Its factor is 16 bits
+# Norm correction of column 0 of Q between the sweeps, as in the RTL. A study
+# may turn it off to show the drift without it. Its factor is 16 bits
 # unsigned, value / 2^15, held at 0.5 or more, so a column with |q|^2 of 2 or
 # more is halved rather than zeroed or flipped.
-NORM_CORRECTION = False
+NORM_CORRECTION = True
 NORM_FRACTION = 15
 NORM_FLOOR = 1 << 14
 

@@ -316,8 +316,9 @@ module mdet_tracker (
 
   // Entries each lane can write under the engine's schedule. Lane A writes row or column p of
   // a rotation and lane B row or column p + 1, so an entry outside a lane's set needs no port.
+  // The norm correction writes Q[1][0] and Q[3][0] from lane B as well.
   localparam logic [ENTRIES-1:0] LANE_A_WRITES = 29'h03FF_F7F7;
-  localparam logic [ENTRIES-1:0] LANE_B_WRITES = 29'h1FF0_EEEE;
+  localparam logic [ENTRIES-1:0] LANE_B_WRITES = 29'h1FF0_FEFE;
 
   genvar g;
 

@@ -1,4 +1,5 @@
-// Run engine of the tracker: error, step scaling and the seven rotations of one update.
+// Run engine of the tracker: error, step scaling, the seven rotations of one update and the
+// norm correction of column 0 of Q between the two sweeps.
 // A fixed table indexed by the run cycle issues one job to each of the two lanes and one
 // power sum per cycle. A rotation element (one column of two R rows, or one row of two
 // Q columns) uses both lanes. Its operands are registered in the lanes at the edge after
@@ -44,6 +45,10 @@ module mdet_tracker_engine (
   localparam logic [4:0] JOB_PHQ1 = 5'd20;
   localparam logic [4:0] JOB_PHQ2 = 5'd21;
   localparam logic [4:0] JOB_PHQ3 = 5'd22;
+  localparam logic [4:0] JOB_NRM0 = 5'd23;
+  localparam logic [4:0] JOB_NRM1 = 5'd24;
+  localparam logic [4:0] JOB_NRM2 = 5'd25;
+  localparam logic [4:0] JOB_NRM3 = 5'd26;
 
   // power sums
   localparam logic [3:0] SQ_NONE = 4'd0;
@@ -58,12 +63,20 @@ module mdet_tracker_engine (
   localparam logic [3:0] SQ_A1 = 4'd9;
   localparam logic [3:0] SQ_A2 = 4'd10;
   localparam logic [3:0] SQ_A3 = 4'd11;
+  localparam logic [3:0] SQ_N0 = 4'd12;
+  localparam logic [3:0] SQ_N1 = 4'd13;
+  localparam logic [3:0] SQ_N2 = 4'd14;
+  localparam logic [3:0] SQ_N3 = 4'd15;
 
   localparam logic [4:0] NO_ENTRY = 5'd31;
   localparam logic [1:0] SAT_NONE = 2'd0;
   localparam logic [1:0] SAT_16 = 2'd1;
   localparam logic [1:0] SAT_15 = 2'd2;
   localparam logic signed [15:0] ONE = 16'sd16384;
+  // norm factor: unsigned, value / 2^15, at least 0.5; 1.0 when the error is zero
+  localparam logic [15:0] NORM_ONE = 16'd32768;
+  localparam logic [15:0] NORM_FLOOR = 16'd16384;
+  localparam logic [4:0] NORM_SHIFT = 5'd15;
 
   // schedule
   // The table is looked up one cycle ahead and registered, so the operand selection starts
@@ -74,6 +87,7 @@ module mdet_tracker_engine (
   logic [2:0] next_rotation;
   logic [2:0] next_element;
   logic [3:0] next_square_op;
+  logic       next_norm_load;
 
   assign next_count = start ? 7'd1 : (active ? count + 7'd1 : 7'd0);
 
@@ -83,6 +97,7 @@ module mdet_tracker_engine (
     next_rotation = 3'd0;
     next_element = 3'd0;
     next_square_op = SQ_NONE;
+    next_norm_load = 1'b0;
     case (next_count)
       7'd1: {next_job_a, next_job_b} = {JOB_ERR0, JOB_ERR0};
       7'd2: {next_job_a, next_job_b} = {JOB_ERR1, JOB_ERR1};
@@ -123,19 +138,26 @@ module mdet_tracker_engine (
       7'd45: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd3, 3'd2};
       7'd46: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd3, 3'd3};
       7'd47: {next_job_a, next_job_b, next_rotation, next_element, next_square_op} = {JOB_DIAG, JOB_DIAG, 3'd3, 3'd0, SQ_A1};
-      7'd48: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd3, 3'd4};
-      7'd49: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd3, 3'd5};
-      7'd50: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd3, 3'd6};
-      7'd51: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd3, 3'd7};
+      7'd49: next_square_op = SQ_N0;
+      7'd50: next_square_op = SQ_N1;
+      7'd51: next_square_op = SQ_N2;
+      7'd52: next_square_op = SQ_N3;
       7'd54: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_S2C, JOB_S2C, 3'd4, 3'd1};
+      7'd55: next_norm_load = 1'b1;
+      7'd56: {next_job_a, next_job_b} = {JOB_NRM0, JOB_NRM1};
+      7'd57: {next_job_a, next_job_b} = {JOB_NRM2, JOB_NRM3};
       7'd58: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd4, 3'd2};
       7'd59: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd4, 3'd3};
       7'd60: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_DIAG, JOB_DIAG, 3'd4, 3'd1};
-      7'd61: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd4, 3'd4};
-      7'd62: {next_job_a, next_job_b, next_rotation, next_element, next_square_op} = {JOB_ROT, JOB_ROT, 3'd4, 3'd5, SQ_A2};
-      7'd63: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd4, 3'd6};
-      7'd64: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd4, 3'd7};
+      7'd61: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd3, 3'd4};
+      7'd62: {next_job_a, next_job_b, next_rotation, next_element, next_square_op} = {JOB_ROT, JOB_ROT, 3'd3, 3'd5, SQ_A2};
+      7'd63: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd3, 3'd6};
+      7'd64: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd3, 3'd7};
+      7'd66: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd4, 3'd4};
+      7'd67: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd4, 3'd5};
+      7'd68: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd4, 3'd6};
       7'd69: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_S2C, JOB_S2C, 3'd5, 3'd2};
+      7'd70: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd4, 3'd7};
       7'd73: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd5, 3'd3};
       7'd74: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_DIAG, JOB_DIAG, 3'd5, 3'd2};
       7'd75: {next_job_a, next_job_b, next_rotation, next_element} = {JOB_ROT, JOB_ROT, 3'd5, 3'd4};
@@ -163,6 +185,7 @@ module mdet_tracker_engine (
   logic [4:0] job_b_x;
   logic [2:0] rotation_c;
   logic [2:0] rotation_d;
+  logic       norm_load;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -178,6 +201,7 @@ module mdet_tracker_engine (
       job_b_x <= JOB_NONE;
       rotation_c <= 3'd0;
       rotation_d <= 3'd0;
+      norm_load <= 1'b0;
     end else begin
       job_a <= next_job_a;
       job_b <= next_job_b;
@@ -190,6 +214,7 @@ module mdet_tracker_engine (
       job_b_x <= next_job_b;
       rotation_c <= next_rotation;
       rotation_d <= next_rotation;
+      norm_load <= next_norm_load;
     end
   end
 
@@ -257,6 +282,10 @@ module mdet_tracker_engine (
       JOB_PHQ1: entry = 5'd7;
       JOB_PHQ2: entry = 5'd11;
       JOB_PHQ3: entry = 5'd15;
+      JOB_NRM0: entry = 5'd0;
+      JOB_NRM1: entry = 5'd4;
+      JOB_NRM2: entry = 5'd8;
+      JOB_NRM3: entry = 5'd12;
       default: entry = NO_ENTRY;
     endcase
     return entry;
@@ -360,6 +389,7 @@ module mdet_tracker_engine (
   logic [15:0] mantissa [3];
   logic signed [4:0] level [3];
   logic [2:0]  zero;
+  logic [15:0] norm_factor;
 
   // coefficient bank selection for a rotation
   logic [31:0] set_c;
@@ -466,6 +496,9 @@ module mdet_tracker_engine (
       JOB_PHQ1, JOB_PHQ3: begin
         a_k0 = widen(bypass ? fresh_c : coeff_c[2]);
       end
+      JOB_NRM0, JOB_NRM2: begin
+        a_k0 = real_unsigned(norm_factor);
+      end
       default: a_k0 = 34'd0;
     endcase
   end
@@ -551,6 +584,10 @@ module mdet_tracker_engine (
       JOB_PHQ1, JOB_PHQ3: begin
         a_x0 = widen(port_a);
       end
+      JOB_NRM0, JOB_NRM2: begin
+        a_x0 = widen(port_a);
+        a_shift = NORM_SHIFT;
+      end
       default: a_shift = 5'd14;
     endcase
   end
@@ -604,6 +641,9 @@ module mdet_tracker_engine (
       end
       JOB_PHQ0, JOB_PHQ2: begin
         b_k0 = widen(bypass ? fresh_c : coeff_c[2]);
+      end
+      JOB_NRM1, JOB_NRM3: begin
+        b_k0 = real_unsigned(norm_factor);
       end
       default: b_k0 = 34'd0;
     endcase
@@ -674,6 +714,10 @@ module mdet_tracker_engine (
       end
       JOB_PHQ0, JOB_PHQ2: begin
         b_x0 = widen(port_b);
+      end
+      JOB_NRM1, JOB_NRM3: begin
+        b_x0 = widen(port_b);
+        b_shift = NORM_SHIFT;
       end
       default: b_shift = 5'd14;
     endcase
@@ -781,6 +825,20 @@ module mdet_tracker_engine (
         square_normalize = 1'b1;
       end
       SQ_A3: square_normalize = 1'b1;
+      // |Q[i][0]|^2 summed over the rows for the norm correction
+      SQ_N0: square_operand = factors[32 * 0 +: 32];
+      SQ_N1: begin
+        square_operand = factors[32 * 4 +: 32];
+        square_addend = 2'd1;
+      end
+      SQ_N2: begin
+        square_operand = factors[32 * 8 +: 32];
+        square_addend = 2'd1;
+      end
+      SQ_N3: begin
+        square_operand = factors[32 * 12 +: 32];
+        square_addend = 2'd1;
+      end
       default: square_operand = result_b;
     endcase
   end
@@ -1017,6 +1075,28 @@ module mdet_tracker_engine (
     rho_copy <= result_a[14:0];
   end
 
+  // Norm factor of column 0: one Newton step (3 - |q|^2) / 2 toward unit norm, from
+  // |q|^2 = power_sum / 2^28, in units of 2^-15 and held at 0.5 or more. A zero error
+  // leaves Q as it is, with a factor of exactly 1.
+  logic        gclk_norm;
+  logic signed [35:0] norm_step;
+  logic [15:0] norm_value;
+
+  assign norm_step = 36'sd805306368 + 36'sd8192 - $signed({2'b00, power_sum});
+  assign norm_value = (norm_step < 36'sd268435456) ? NORM_FLOOR : norm_step[29:14];
+
+  mdet_clock_gate norm_gate (
+    .clk     (clk),
+    .en      (norm_load),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (gclk_norm)
+  );
+
+  always_ff @(posedge gclk_norm) begin
+    norm_factor <= zero[2] ? NORM_ONE : norm_value;
+  end
+
   // working-copy writes
   function automatic logic [4:0] done_entry(input logic [10:0] tag, input logic second);
     logic [4:0] entry;
@@ -1024,7 +1104,8 @@ module mdet_tracker_engine (
     job = tag[10:6];
     case (job)
       JOB_ROT, JOB_DIAG: entry = second ? second_entry(tag[5:3], tag[2:0]) : first_entry(tag[5:3], tag[2:0]);
-      JOB_PHR, JOB_PHQ0, JOB_PHQ1, JOB_PHQ2, JOB_PHQ3: entry = phase_entry(job);
+      JOB_PHR, JOB_PHQ0, JOB_PHQ1, JOB_PHQ2, JOB_PHQ3, JOB_NRM0, JOB_NRM1, JOB_NRM2, JOB_NRM3:
+        entry = phase_entry(job);
       default: entry = NO_ENTRY;
     endcase
     return entry;

@@ -162,12 +162,12 @@ def main():
     parser.add_argument("--phase", type=float, default=2.0, help="channel phase step in degrees")
     parser.add_argument("--runs", type=int, default=100000, help="updates in the drift study")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--norm-correction", action="store_true",
-                        help="run the model with the planned norm correction of Q, which the RTL lacks")
+    parser.add_argument("--no-norm-correction", action="store_true",
+                        help="run the model without the norm correction of Q, as the block was before it")
     arguments = parser.parse_args()
-    if arguments.norm_correction:
-        tracker.NORM_CORRECTION = True
-        print("Model with the planned norm correction of Q between the sweeps (not in the RTL)")
+    if arguments.no_norm_correction:
+        tracker.NORM_CORRECTION = False
+        print("Model without the norm correction of Q between the sweeps (not the RTL)")
     steps = [int(value) for value in arguments.steps.split(",")]
     delays = sorted({int(value) for value in arguments.study_delays.split(",")} | {arguments.delay})
     ok = True
