@@ -140,12 +140,13 @@ testbench.
    * - S2
      - Fixed-point rotations slowly lose the orthonormality of Q.
      - serious
-     - Partly fixed. The working copy has 6 guard bits on Q and 4 on R, and
-       rounds only at the copy to the shadow. There is no
-       re-orthonormalization, so the drift stays open and software reloads
-       the factors.
-     - ``scripts/tracking_loop.py`` measures the drift: 1.2e-2 after 1,000
-       runs and 2.2e-2 after 10,000, against one active LSB of 3.9e-3
+     - Fixed at commit a915b68. The working copy has 6 guard bits on Q and 4
+       on R, and rounds only at the copy to the shadow. Each run also takes
+       one Newton step on the norm of Q's column 0 between the sweeps.
+     - ``scripts/tracking_loop.py`` on the model: without the step 1.2e-2
+       after 1,000 runs and 1.32e-1 after 100,000, with it 5.4e-4 after
+       100,000, against one active LSB of 3.9e-3. Tracker unit cases hold
+       the RTL to the model
    * - S3
      - A fabric reset during a core write can corrupt the running
        configuration.
@@ -332,3 +333,78 @@ the RTL of route-2 was frozen, so T1 and T2 stay open in that build.
      - Fixed: the ``STEP`` register describes the limit, its reset and its
        framing.
      - tracking
+
+The norm step on Q's column 0 (commit a915b68) was reviewed the same way,
+from the requirements and the changed *Specification* and *Tracker
+algorithm* alone, with the factor worked for norms from 0 to 32 and every
+dependency of the changed schedule checked edge by edge. The reviewer ran
+neither the model nor the script, so the drift figures were not confirmed
+by the review. The findings below were fixed in the documents before the
+run of the new RTL was recorded. None changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - N1
+     - At \|q\|^2 = 1.01 with a zero error the formula gives 32,604, yet the
+       text said the factor "is exactly 2^15" there.
+     - minor
+     - Fixed: z is forced to 2^15 when u_0123 = 0.
+     - tracker unit cases. A hand mutant that drops the forcing fails
+       chain and random
+   * - N2
+     - The placeholder for the step's cell cost was left in the
+       specification, and no figure covered the new hardware.
+     - serious
+     - Fixed: 102,057 cells at a915b68 (route-6 synthesis), 545 more than at
+       011a2d8.
+     - route-6 synthesis
+   * - N3
+     - The two drift estimates disagreed (1,500 against 3,500 runs to one
+       LSB) and both used the eight-multiplier run rate.
+     - serious
+     - Times given at one run per 256 cycles. The coarser estimate is named
+       as such. Both are by reasoning, and the script's figures replace
+       them.
+     - ``scripts/tracking_loop.py``
+   * - N4
+     - The release status did not say whether release 1.0 holds the step.
+     - serious
+     - Fixed: release 1.0 (cb06e55) has the RTL of 011a2d8 without it, and the
+       fourth freeze, a915b68, has it.
+     - README status
+   * - N5
+     - The power unit's rate, the Q row order and the coefficient stores of
+       the moved rows were not stated, so rows 2 and 3 at 61 could have read
+       unscaled entries.
+     - minor
+     - Fixed in the schedule table: one entry an edge with the previous sum
+       as addend, rows in order 0 to 3, and the store each rotation uses.
+     - tracker unit cases (bit-exact)
+   * - N6
+     - At a delay of 15 codewords, ``STEP`` 8000 and 20000 both run at
+       L(15) or L(16), yet the loop table gives them different rise times.
+     - minor
+     - Explained in the specification: they differ only in the first
+       codewords and the noise. Rise and overshoot are defined.
+     - ``scripts/tracking_loop.py``
+   * - N7
+     - ``STEP`` 0 on a loaded negative diagonal negates a row of R and a
+       column of Q, which the old text called unchanged.
+     - minor
+     - Fixed in *Tracker algorithm*, Error and step.
+     - not run
+   * - N8
+     - The reciprocal square root table is not in the documents, so a model
+       cannot be written from the text alone, and the reload interval is not
+       given.
+     - minor
+     - Open. The table is ``RSQRT_TABLE`` of the model, and the reload
+       interval belongs to system software.
+     - rsqrt unit bench, every mantissa

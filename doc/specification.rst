@@ -16,9 +16,9 @@ codeword boundary.
 The block is one flat ASAP7 macro (level and top module ``mdet``) at
 1.125 GHz, with four ``fakeram_256x128`` SRAMs. The plan estimated 50,000
 standard cells. The planned size is corrected to the measured one, about
-102,000 cells (101,512 at the freeze of commit 011a2d8, 102,707 at that of
-1109eaa), and the cause is the tracker, which takes 53,081 of them against a
-budget of about 15,000. Three
+102,000 cells (102,057 at the freeze of commit a915b68, 101,512 at that of
+011a2d8 and 102,707 at that of 1109eaa), and the cause is the tracker, which
+takes 53,601 of them against a budget of about 15,000. Three
 tracker designs were tried and none came near that budget (runs place-1,
 place-2 and place-3: the first tracker, lanes on two-stage multipliers, and
 registered lane results with a 94-cycle run).
@@ -474,7 +474,8 @@ error of y against R times the decided symbols, scales it by ``STEP`` and folds
 the rank-one update into the working copy with complex Givens rotations. Three
 rotations bring the error onto the first unit vector, the rank-one term then
 changes only the first row of R, three more restore the triangle, and a phase
-correction keeps the diagonal real and positive. Each rotation acts on two rows
+correction keeps the diagonal real and positive. Between the two sweeps, one
+Newton step on the norm of Q's first column keeps Q close to orthonormal. Each rotation acts on two rows
 of R and the matching two columns of Q. The reciprocal square roots come from a
 piecewise quadratic table with no iteration, and the engine follows a fixed
 schedule, so every run takes the same number of cycles, T = 94. *Tracker
@@ -535,9 +536,9 @@ L(5) = 5461.
 At full rate with every codeword passing there is one copy per codeword, so n
 is about the decoder delay in codewords, one more when the previous result
 still waits in the shadow at the start. For a 2 degree phase step and a
-decoder delay of 15 codewords, the loop settles in 81 to 99 codewords (18 to
+decoder delay of 15 codewords, the loop settles in 69 to 100 codewords (16 to
 23 us at one vector per four cycles) for ``STEP`` 2000, 8000 and 20000, with
-an overshoot of at most 8% (Known limitations).
+an overshoot of at most 11% (Known limitations).
 
 The slot holds one waiting candidate, and its data arrive at edge v+4 after
 the verdict. A run starts at the first edge s of at least v+5 at which the
@@ -851,12 +852,17 @@ Release 1.0 is declared at commit cb06e55: the RTL of the third freeze
 ``make signoff`` on a checkout of cb06e55 gave SIGNOFF PASS for ``mdet``, as
 did ``signoff run signoff/mdet.toml --release`` on the same database (run
 route-5). The stages up to the ECO were built from an empty folder at
-de792f3 (route-4) from inputs that have not changed since. Two of the
-specification's own targets stay open (see Known limitations and
-``signoff/pending``): the tracking loop's drift of Q, and the cell count.
+de792f3 (route-4) from inputs that have not changed since. Release 1.0 does
+not have the norm step on Q's column 0, so the tracking loop's drift of Q is
+open in it, and so is the cell count.
 
-RTL freeze is declared again at commit 011a2d8, the RTL of runs route-3 and
-route-4. The first freeze (commit 50e1371, the RTL of place-6 to route-1) held
+RTL freeze is declared again at commit a915b68, the fourth freeze. Its one
+change is the norm step on Q's column 0, for the reason that
+``scripts/tracking_loop.py`` failed on the drift of Q (design review S2).
+The outline stays as fixed at the second freeze, and the netlist of route-6
+(102,057 cells) fills it to 53.7% at the floorplan. Route-6 builds a915b68
+from an empty folder. The third freeze, commit 011a2d8, is the RTL of runs
+route-3 to route-5 and of release 1.0. The first freeze (commit 50e1371, the RTL of place-6 to route-1) held
 the block at eight multipliers, and the second (commit 1109eaa, route-2) had
 the four multipliers. Each change since names its reason in its commit
 message: the sizing rule, the fanout report, the tracking-loop study and the
@@ -898,7 +904,7 @@ The figures below remain estimates.
      - nothing, they stay estimates
    * - Drift of Q
      - ``scripts/tracking_loop.py`` on the model (Known limitations)
-     - a re-orthonormalization
+     - a bench run long enough to show it in the RTL
 
 The latency (19 cycles), the throughput, the formats, the verdict rules, the
 swap edges and the reset edges are fixed by this document.
@@ -930,49 +936,54 @@ only, and no run checks how close a real decoder comes to the wrap.
 
 **Drift of Q.** The rotations round every working entry, so Q slowly loses its
 orthonormality. The 6 guard bits on Q and 4 on R, with rounding only at the
-copy, slow this down. If each rotation adds an unbiased rounding error of up
-to half a working LSB, the departure of Q^H Q from identity grows as a random
-walk. It reaches one LSB of the active Q (2^-8) after about 3,500 updates
-(0.4 ms at full rate), and 1% after about 23,000 (2.6 ms). A bias in the reciprocal square root would grow
+copy, slow this down, and the norm step on column 0 described below holds it
+back. Leaving that step out, if each rotation adds an unbiased rounding error
+of up to half a working LSB, the departure of Q^H Q from identity grows as a
+random walk. It reaches one LSB of the active Q (2^-8) after about 3,500
+updates (0.8 ms at full rate with four multipliers), and 1% after about
+23,000 (5.2 ms). *Tracker algorithm* (Known weaknesses) makes a coarser
+estimate from the rotation count and reaches these figures sooner. A bias in the reciprocal square root would grow
 linearly and much faster, so it must round without bias. There is no
-re-orthonormalization. Software reloads the factors when the counters or the
-link quality call for it, at an interval set from the study.
+re-orthonormalization beyond that step. Software reloads the factors when the
+counters or the link quality call for it, at an interval set from the study.
 
-A norm correction is planned for the next RTL change and exists so far only
-in the model (``NORM_CORRECTION`` in ``model/tracker.py``, off by default).
-The model shows where the drift comes from. Each rotation applies one rounded
+The tracker corrects the norm of Q's column 0 in every run
+(``NORM_CORRECTION`` in ``model/tracker.py``), and *Tracker algorithm*
+(Applying a rotation) gives its numerics and schedule. The model shows where
+the drift comes from. Each rotation applies one rounded
 coefficient pair to both of its columns, so the rounding of c and d and the
 reciprocal square root's error scale those columns without tilting them, and
 on a still channel these scale errors repeat every run instead of averaging
 out. The rounding of every Q entry to 2^-14 adds a random walk to the inner
 products on top. The correction takes one Newton step toward unit norm on
-column 0 of Q right after the first sweep's (0,1) rotation. Its power
-u = sum |Q[i][0]|^2 (34 bits, value / 2^28) gives the factor
-f = max(2^14, round(3 * 2^28 - u, 14)) (16 bits, value / 2^15, so
-(3 - u) / 2 held at 0.5 or more), and each entry becomes
-sat16(round(f * Q[i][0], 15)). At that point column 0 is Q times the error's
-direction, which changes from run to run, so the step reaches the inner
-products as well as the norms. A step on each column at the end of the run
-does not, because on a still channel the final frame never moves. R is left
-as it is, since its row 0 already feeds the second sweep. The step is skipped
-when the error is zero. Run with ``--norm-correction``, the script gives
-4.2e-4 after 10,000 runs and 5.4e-4 after 100,000, against 2.2e-2 and 1.32e-1
-without it, and the loop at 15 codewords still converges at every ``STEP``
-(rise 98, 100 and 69 codewords at 2000, 8000 and 20000). The cost is estimated at about
-500 cells and no extra cycle, by reasoning from the schedule: the power sum
-and the scaling use the power unit and the two lanes in cycles where they
-are idle. Neither figure has been synthesized or simulated in RTL.
+column 0 of Q right after the first sweep's (0,1) rotation, and *Tracker
+algorithm* (Applying a rotation) gives its numerics. At that point column 0
+is Q times the error's direction, which changes from run to run, so the step
+reaches the inner products as well as the norms. A step on each column at
+the end of the run would not, because on a still channel the final frame
+never moves. On the model, the script below gives 4.2e-4 after 10,000 runs
+and 5.4e-4 after 100,000 with the step, against 2.2e-2 and 1.32e-1 with
+``--no-norm-correction``, and the loop at 15 codewords converges at every
+``STEP`` (table below). The step adds no cycle, because the power sum, the
+factor and the scaling use the power unit and the two lanes in cycles where
+they were idle, and the Q rows of two second-sweep rotations moved later
+within T = 94. Synthesis of commit a915b68 (route-6) counts 102,057 cells,
+545 more than the 101,512 of commit 011a2d8, with the tracker at 53,601
+against 53,081.
 
 ``scripts/tracking_loop.py`` measures both on the model's numerics, with one
 update per codeword, the step limit and a channel phase step of 2 degrees. It
 judges the loop at the decoder delay of 15 codewords and reports delays of 1,
-2 and 4 codewords without judging them. The loop passes at 15 codewords, and
-the script fails on the drift, which stays open. Its loop has exactly one
+2 and 4 codewords without judging them. On commit a915b68 the loop passes at
+15 codewords and the working Q stays under one active LSB, so the script
+passes (TRACKING LOOP PASS, about two minutes). The figures are the model's.
+The tracker unit testbench holds the RTL bit-exact to the model on its
+cases, which are far shorter than 100,000 runs. Its loop has exactly one
 update per codeword, so a result never waits in the shadow at a start there.
 The bench run tracking has such runs, with five updates in flight where four
 have been swapped in.
 
-.. list-table:: Tracking loop after a 2 degree phase step (python3 scripts/tracking_loop.py)
+.. list-table:: Tracking loop after a 2 degree phase step (python3 scripts/tracking_loop.py, model with the norm step)
    :header-rows: 1
    :widths: 14 18 18 18 32
 
@@ -983,70 +994,75 @@ have been swapped in.
      - Result
    * - 2000
      - 1
-     - 129
-     - 0.04
+     - 95
+     - 0.03
      - converges
    * - 2000
      - 2
-     - 124
-     - 0.01
+     - 94
+     - 0.07
      - converges
    * - 2000
      - 4
-     - 95
-     - 0.08
+     - 132
+     - 0.03
      - converges
    * - 2000
      - 15
-     - 81
+     - 98
      - 0.06
      - converges
    * - 8000
      - 1
-     - 24
-     - 0.06
-     - does not settle, final error 0.29 degrees
+     - 26
+     - 0.07
+     - converges
    * - 8000
      - 2
-     - 24
-     - 0.10
-     - does not settle, final error 0.30 degrees
+     - 26
+     - 0.07
+     - converges
    * - 8000
      - 4
-     - 24
-     - 0.11
+     - 22
+     - 0.10
      - converges
    * - 8000
      - 15
-     - 92
-     - 0.01
+     - 100
+     - 0.07
      - converges
    * - 20000
      - 1
      - 23
-     - 0.13
-     - oscillates, 6 crossings
+     - 0.14
+     - oscillates, 4 crossings
    * - 20000
      - 2
-     - 16
-     - 0.08
-     - converges
+     - 15
+     - 0.09
+     - does not settle, final error 0.22 degrees
    * - 20000
      - 4
-     - 27
-     - 0.10
-     - does not settle, final error 0.23 degrees
+     - 21
+     - 0.13
+     - converges
    * - 20000
      - 15
-     - 99
-     - 0.08
+     - 69
+     - 0.11
      - converges
 
 A result is "does not settle" when the error, averaged over 8 codewords, still
 leaves the tolerance band in the last 100 codewords, and "oscillates" from
 three crossings of that band on. The script derives the band from the phase
 step and the noise before it, and it is 0.20 degrees in every row above. At a
-delay of one codeword ``STEP`` 20000 runs at L(1) = 16384.
+delay of one codeword ``STEP`` 20000 runs at L(1) = 16384. At 15 codewords
+both 8000 and 20000 run at L(15) or L(16) once the first codewords have
+passed, so their rows differ only through the larger steps of those first
+codewords and the noise. Rise is the first codeword after the step at which
+the 8-codeword average comes within 10% of the step, and overshoot is the
+largest excess of that average over the step, as a share of the step.
 
 The limit table before this one allowed 2^15 / n (16384 at n = 2). With it,
 ``STEP`` 16000 oscillated at a delay of 2 codewords (overshoot 0.24, 9
@@ -1057,12 +1073,16 @@ first with the model and script of commit 6a7b3f9. Without any step limit,
 ``STEP`` 8000 oscillated at a delay of 15 codewords (overshoot 0.92, 37
 codewords failed) and 20000 diverged (every codeword failed).
 
-On a still channel at ``STEP`` 2000 the largest entry of Q^H Q - I in the
-working copy grows from 2.2e-3 after the load to 1.2e-2 after 1,000 runs and
-2.2e-2 after 10,000 runs and 1.3e-1 after 100,000 runs, against one LSB of
-the active Q (3.9e-3). That is
-faster than the random-walk estimate above, so the rounding is not free of
-bias. At full rate 1,000 runs take 0.11 ms.
+On a still channel at ``STEP`` 2000, ``python3 scripts/tracking_loop.py``
+gives these figures on the model at commit a915b68. The largest entry of
+Q^H Q - I in the working copy is 2.2e-3 after the load (the load's own
+rounding), 2.6e-4 after 1,000 runs, 4.2e-4 after 10,000 and 5.4e-4 after
+100,000, against one LSB of the active Q (3.9e-3). The active Q, rounded to
+10 bits, stays between 3.5e-3 and 4.0e-3. With ``--no-norm-correction`` the
+working copy's figure grows to 1.2e-2 after
+1,000 runs, 2.2e-2 after 10,000 and 1.32e-1 after 100,000, faster than the
+random-walk estimate above, so the rounding is not free of bias. At full rate
+1,000 runs take 0.23 ms with four multipliers (one run every 256 cycles).
 
 **Loading with tracking on.** A load is protected only when tracking stays
 disabled until its swap. If software enables tracking earlier, a run may

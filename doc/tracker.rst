@@ -75,6 +75,12 @@ Formats
    * - rho
      - 15, unsigned
      - step-scaled error norm, 2^-11 y-LSB
+   * - u_q
+     - 34, unsigned
+     - power of Q's column 0, value / 2^28
+   * - z
+     - 16, unsigned
+     - norm factor of Q's column 0, value / 2^15
 
 Software reaches the working copy only through the shadow formats. A write
 sets Q = q << 6 and R = r << 4 (a diagonal im is set to 0), and a read or a
@@ -91,8 +97,11 @@ narrowed to 2^-3 y-LSB:
   e_k = sat15(round((y_k << 7) - R[k][k] s_k - sum_{j>k} R[k][j] s_j, 4))
 
 The diagonal uses only its real part. When ``STEP`` is 0 the error is forced to
-0, so every rotation of the run is the identity and the run leaves the factors
-unchanged.
+0, so every rotation of the run is the identity and, with a non-negative
+diagonal, the run leaves the factors unchanged. By the formulas below, a
+negative diagonal entry that software loaded is made positive by the second sweep or the phase
+rotation, which negate its row of R and its column of Q, so Q R stays as it
+was.
 
 In this section ``STEP`` stands for the step of the run, min(``STEP``, L(n)),
 where n counts the copies into the shadow since the candidate's codeword began
@@ -228,6 +237,9 @@ saturated to 16 bits.
    * - second (2,3)
      - 3
      - a = R[2][2], b = R[3][2], column 2 likewise
+   * - norm step
+     - none
+     - column 0 of Q only, after first (0,1) and before second (0,1)'s Q rows
    * - phase
      - 3
      - a = R[3][3], b = 0
@@ -237,6 +249,26 @@ sums of R[0][j] before the rounding by 14. In the second sweep the new
 diagonal is r = sat16(round(Re(conj(c) a + conj(d) b), 14)) with im = 0. The
 phase rotation sets R[3][3] = sat16(round(Re(conj(c) a), 14)) and
 Q[i][3] = sat16(round(c Q[i][3], 14)).
+
+Between the first sweep's (0,1) rotation and the second sweep's Q rows,
+column 0 of Q takes one Newton step toward unit norm. Its power
+u_q = sum \|Q[i][0]\|^2 (34 bits unsigned, in units of 2^-28) gives the norm
+factor
+
+  z = max(2^14, round(3 2^28 - u_q, 14))
+
+(16 bits unsigned, in units of 2^-15), which is (3 - \|q\|^2) / 2 for the
+column's norm \|q\|^2 = u_q / 2^28, held at 0.5 or more. Each entry becomes
+Q[i][0] = sat16(round(z Q[i][0], 15)). When the error is zero (u_0123 = 0,
+which includes ``STEP`` = 0) z is forced to 2^15, so Q is unchanged. R is not
+scaled, because its row 0 already feeds the second sweep, so a run no longer
+moves Q R by exactly mu Q e s^H. At that point column 0 is Q times the
+direction of the error, which changes from run to run, so over many runs the
+step corrects the inner products of Q as well as the norms (Known weaknesses,
+Drift of Q). Without the floor the factor would fall below 0.5 for
+\|q\|^2 above 2, reach zero at 3 and flip the column above it. Two example
+values: \|q\|^2 = 1.01 gives z = 32,604 (0.995), and \|q\|^2 = 2.5 gives
+the floor, 16,384.
 
 A run therefore leaves R upper triangular with a real, non-negative
 diagonal. Each term of r is a product of a component of a with its own rounded
@@ -323,15 +355,25 @@ issued to the last result written.
      - first-sweep rotations. Column 0 of rotation (0,1) is issued at edge 27,
        ahead of its turn, because the second sweep starts from R[0][0] and
        R[1][0]
-   * - 31 to 55
+   * - 31 to 68
      - second rotation (0,1): power sum, reciprocal square root,
-       coefficients at edge 39, then column 1 first at edge 43
-   * - 47 to 68
+       coefficients at edge 39, then column 1 first at edge 43, the R columns
+       to edge 47 and the Q rows 0 to 3 at 61 to 64, in that order. Its
+       coefficients stay in the fourth coefficient store
+   * - 49 to 61
+     - norm step of Q's column 0: the power unit takes Q[0][0] to Q[3][0]
+       from the working copy at 49 to 52, one entry an edge with the previous
+       sum as addend, z is stored at 55, and the entries are scaled at 56
+       (rows 0 and 1) and 57 (rows 2 and 3), lane A taking the even rows and
+       lane B the odd ones, and written at 60 and 61
+   * - 47 to 74
      - second rotation (1,2): power sum at 47, coefficients at 54, column 2
-       first at 58
+       first at 58, the R columns to edge 60 and the Q rows 0 to 3 at 66,
+       67, 68 and 70. Its coefficients go to the first store, which the
+       first sweep's (2,3) rotation no longer needs
    * - 62 to 82
      - second rotation (2,3): power sum at 62, coefficients at 69, column 3
-       first at 73
+       first at 73, the Q rows 0 to 3 at 75 to 78
    * - 77 to 94
      - phase of R[3][3]: power sum at 77, coefficient at 84, then R[3][3] and
        column 3 of Q at 88 to 90
@@ -539,24 +581,26 @@ with 32 or more copies between a candidate's boundary and its start wraps the
 count and gives the run too large a step. Only an extreme decoder timing gets
 there, as that section derives.
 
-**Drift of Q.** Nothing re-orthonormalizes Q. The estimate below is by
-reasoning only. A rotation rounds its two coefficients and the eight Q entries
+**Drift of Q.** Only column 0's norm step (Applying a rotation) works
+against the drift, and nothing else re-orthonormalizes Q. The estimate below is
+by reasoning only and leaves the step out. A rotation rounds its two coefficients and the eight Q entries
 it writes, each to half a 2^-14 LSB. The coefficient rounding changes
 \|c\|^2 + \|d\|^2 by about 2^-14 / sqrt(3) (3.5e-5) rms, and the entry
 rounding changes each written column's squared norm by about as much. A column
 takes part in about four rotations per run, so its squared norm, and likewise
 the inner products, walk by about 1e-4 rms per run, or 1e-4 sqrt(N) after N
-runs. At one run every 128 cycles (8.8 million runs a second) that is one LSB
-of the active Q (2^-8) after about 1,500 runs (0.2 ms), 1% after about 10,000
-runs (1.1 ms) and 10% after about 10^6 runs (0.1 s). A systematic part comes
+runs. At one run every 256 cycles with four multipliers (4.4 million runs a
+second) that is one LSB of the active Q (2^-8) after about 1,500 runs
+(0.34 ms), 1% after about 10,000 runs (2.3 ms) and 10% after about 10^6 runs
+(0.23 s). A systematic part comes
 on top. The phase rotation is nearly the identity in steady state, and its
 cosine rounds to 1 while its sine does not, so each run adds about phi^2 to
 the squared norm of column 3, where phi is the phase turned. At phi = 10^-3
 that is another 1% after about 10,000 runs. The 6 guard bits on Q and 4 on R
 keep these errors out of the shadow for roughly the first thousand runs.
-Software must reload the factors, as *Specification* says. The norm
-correction planned there, one Newton step on column 0 of Q between the
-sweeps, so far exists only in the model.
+On the model, the norm step holds the drift under one active LSB over
+100,000 runs on a still channel (*Specification*, Known limitations, gives
+the figures); software still reloads the factors as that section says.
 
 **Small steps.** An R increment below half a working LSB (2^-8 y-LSB) is
 rounded away, so with small ``STEP`` and small errors the loop stops moving

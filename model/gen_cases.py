@@ -1194,6 +1194,19 @@ def saturation(num_cmul=model.NUM_CMUL):
         case.verdict(case.newest_at(start + 63) + 20, start + 11, True, "accepted")
     cycle = case.write(case.last_edge + 300, CTRL, ctrl_word(False, 21, phase), expect="okay")
     cycle = read_factors(case, cycle + SETTLE)
+
+    # STEP 0 on factors with R[1][1] = 0: the second sweep's rotation (1,2) then has a zero
+    # power sum, and only its identity keeps rows 1 and 2 of R and columns 1 and 2 of Q
+    singular = Factors(sliced.q, [[((1500, 0, 900, 700)[k], 0) if j == k else
+                                   (rng.randrange(-300, 300), rng.randrange(-300, 300))
+                                   for j in range(4)] for k in range(4)])
+    cycle = setup(case, cycle, singular, step=0, ctrl=ctrl_word(True, 21, phase))
+    base = case.count()
+    case.traffic(cycle, 400, lambda: extreme_vector(rng))
+    start = phase + 64 * ((base - phase) // 64 + 2)
+    case.verdict(case.newest_at(start + 63) + 20, start + 11, True, "accepted")
+    cycle = case.write(case.last_edge + 300, CTRL, ctrl_word(False, 21, phase), expect="okay")
+    cycle = read_factors(case, cycle + SETTLE)
     case.build(cycle + 150)
 
     levels = [output[3] >> 28 for output in case.result.outputs]

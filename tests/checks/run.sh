@@ -3,8 +3,8 @@
 #
 #   tests/checks/run.sh BUILD [scan]
 #
-# BUILD is the build folder (build/mdet). The SLVT, fanout, floorplan and
-# four-state checks run on bad inputs made from the committed cases and from
+# BUILD is the build folder (build/mdet). The SLVT, fanout, floorplan,
+# four-state and tracking-loop checks run on bad inputs made from the committed cases and from
 # BUILD/global_place.odb; with "scan" the scan shift simulation also runs on
 # a reordered chain list against BUILD/place.odb (about four minutes). A check
 # that passes on its bad input, or a missing input, fails this script.
@@ -54,6 +54,10 @@ if cmp -s rtl/mdet_reset_sync.sv "$work/mdet_reset_sync.sv"; then
 else
     FOUR_STATE_WORK="$work/four_state" expect_fail four_state scripts/four_state.sh --replace rtl/mdet_reset_sync.sv "$work/mdet_reset_sync.sv"
 fi
+
+# The model without the norm step drifts past one active LSB within 10,000 runs
+expect_fail tracking_loop python3 scripts/tracking_loop.py --no-norm-correction --steps 2000 \
+    --study-delays 15 --runs 10000
 
 # The write_go proof must fail on a mutant that does change the history unit
 expect_fail formal_write_go tests/formal/write_go/run.sh --bad "$work/formal_write_go"

@@ -24,11 +24,19 @@ along the south edge in the east.
 
 ## Status
 
-**Signed off: SIGNOFF PASS for `mdet`, release 1.0 at commit cb06e55.**
+**Release 1.0 (commit cb06e55) is signed off: SIGNOFF PASS for `mdet`.**
 `make signoff` on a checkout of cb06e55 gave SIGNOFF PASS (29 checks passed,
 5 not applicable), and so did `signoff run signoff/mdet.toml --release` on
-the same database. One of the project's own checks fails, as listed:
-`tracking_loop` (below).
+the same database. One of the project's own checks fails there:
+`tracking_loop`, the drift of Q.
+
+**The RTL on main is newer than the release and is not signed off yet.**
+RTL freeze was declared again at commit a915b68 (the fourth freeze), whose
+one change is a norm step on Q's column 0 in every tracker run, made because
+`scripts/tracking_loop.py` failed on the drift of Q. With it the script
+passes (5.4e-4 after 100,000 runs on the model, against 3.9e-3), the
+tracker's unit testbench holds the RTL bit-exact to the model, and
+`signoff run --only lock,design,bench,coverage,mutants` passes. ROUTE6_STATUS
 
 Route-5 is route-4's build of the third RTL freeze (commit 011a2d8),
 continued at commit 8365e75 with one new stage after the ECO: a clock slew
@@ -46,15 +54,16 @@ bad inputs, write_go proof, latency and fanout report and views pass;
 run; route-4's was, at de792f3, and no input of the stages it built has
 changed since.
 
-RTL freeze was declared again at commit 011a2d8, with the outline kept as
-fixed at the second freeze: a die of 250.128 x 158.220 um (39,575.3 um2,
-inside the locked 41,015.3 um2) and a core of 245.808 x 153.900 um.
-doc/specification.rst gives the reasons for each change since the first
-freeze (50e1371, eight multipliers) and the second (1109eaa).
+The outline is the one fixed at the second freeze: a die of 250.128 x
+158.220 um (39,575.3 um2, inside the locked 41,015.3 um2) and a core of
+245.808 x 153.900 um. The netlist of a915b68 fills it to 53.7% at the
+floorplan. doc/specification.rst gives the reasons for each change since the
+first freeze (50e1371, eight multipliers), the second (1109eaa) and the
+third (011a2d8, the RTL of release 1.0).
 
-Figures from route-5's sign-off run (`signoff run signoff/mdet.toml
---record` on a checkout of b7df21e, whose flow is that of 8365e75) unless a
-row says otherwise:
+Figures of release 1.0, from route-5's sign-off run (`signoff run
+signoff/mdet.toml --record` on a checkout of b7df21e, whose flow is that of
+8365e75) unless a row says otherwise:
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
@@ -68,7 +77,7 @@ row says otherwise:
 | Loads per decision or factor register | at most 16 | 14 on a decision register, 10 on an active factor register, 14 on the shadow, 10 on the working copy | route-5, `scripts/fanout_report.py` on the final database |
 | SLVT share | at most 35% | 6.9% (8,016 of 115,899 cells), `scripts/slvt_share.py` on the final database | route-5 |
 | Starting utilization | 54% | 54.0% at the derivation, 53.6% with route-4's netlist in the fixed outline | floorplan of route-4 |
-| Cells | about 50,000 planned (corrected to the measured 101,512), ceiling 100,000 | 101,512 synthesized (tracker 53,081; sign-off's count of the netlist 103,396) | synthesis of route-4, de792f3 |
+| Cells | about 50,000 planned (corrected to the measured count), ceiling 100,000 | 101,512 synthesized (tracker 53,081; sign-off's count of the netlist 103,396); 102,057 at a915b68 (tracker 53,601) | synthesis of route-4, de792f3; synthesis of route-6, a915b68 |
 | Outline | about 1.6:1, long edge north, at most 41,015.3 um2 | die 250.128 x 158.220 um (39,575.3 um2), core 245.808 x 153.900 um | route-5 |
 | Power, workload at 888.9 ps | recorded | 43.9 mW at TT (SRAMs 24.6 mW from their Liberty, an estimate) | route-5 |
 | Static IR drop per rail, fed from the M9 pins | 3% | VDD 1.91%, VSS 1.79% against the TT supply (an estimate) | route-5 |
@@ -79,24 +88,28 @@ bit-exact model, the RTL, the ten-run testbench with mutants and coverage,
 the constraints of both modes, the flow from synthesis to GDS with its
 floorplan, grid, scan chains, clock trees, ECO, threshold swaps and clock
 slew repair, the latency and fanout report, and the hand-off views with
-their read-back (runs/views-3.rst). What is open is listed in
-`signoff/pending` with its figure; sign-off does not judge these two rows,
-which belong to the project's own targets:
+their read-back (runs/views-3.rst). What is open on main is listed in
+`signoff/pending` with its figure. Sign-off does not judge this row, which
+belongs to the project's own targets:
 
-- `tracking_loop`: the drift of Q from orthonormality (1.32e-1 after 100,000
-  runs against 3.9e-3). The cause is found and a norm correction is modelled
-  (`scripts/tracking_loop.py --norm-correction` passes at 5.4e-4); it is not
-  in the RTL. The step limit keeps the loop stable at a 15-codeword delay.
-- `cell_count`: 101,512 synthesized cells against the planned 50,000, with
-  the tracker (53,081) as the cause.
+- `cell_count`: 102,057 synthesized cells at a915b68 against the planned
+  50,000, with the tracker (53,601) as the cause.
 
-Mutants (CI on 9911984): `write_go` stuck at 0 in `rtl/mdet_history.sv`
-survives the bench and is proved equivalent at the history unit's ports by
-k-induction (`make formal`, `tests/formal/write_go/`). It still breaks the
-specification's rule that an idle SRAM keeps `ce_in` low, which no port
-shows. `m_normalize` stuck at 1 in `rtl/mdet_tracker_power.sv` survives too:
-reading shows that every extra write it makes is overwritten before use, but
-its proof at the tracker's ports did not finish, so it stays a survivor.
+The `tracking_loop` row was removed at a915b68, where the script passes.
+In release 1.0 it still fails (1.32e-1 after 100,000 runs).
+
+Mutants (`signoff run --only lock,design,bench,coverage,mutants` on the RTL
+of a915b68 with the cases of the commit after it): `write_go` stuck at 0 in
+`rtl/mdet_history.sv` survives the bench and is proved equivalent at the
+history unit's ports by k-induction (`make formal`, `tests/formal/write_go/`).
+It still breaks the specification's rule that an idle SRAM keeps `ce_in` low,
+which no port shows. `m_normalize` stuck at 1 in
+`rtl/mdet_tracker_power.sv`, which survived up to release 1.0, is now
+killed: with the norm step its extra reciprocal square roots overwrite the
+zero flag of the second sweep's rotation (1,2) before that rotation stores
+its coefficients, and the bench run saturation now has a run with `STEP` 0
+on factors whose R[1][1] is zero, where that rotation must stay the
+identity. In release 1.0 it survives.
 
 Known weaknesses, found in these runs:
 
@@ -179,7 +192,7 @@ the latency and fanout report and the hand-off views. Each verdict goes to
 | `python3 model/gen_cases.py` | regenerates the bench cases from the model |
 | `python3 model/check_cases.py` | confirms the cases match the model and are reproducible |
 | `bash tests/unit/tracker/run.sh` | the tracker's unit bench against its model |
-| `python3 scripts/tracking_loop.py` | closed-loop study of the tracker (fails on the drift of Q); `--norm-correction` runs the model with the planned correction |
+| `python3 scripts/tracking_loop.py` | closed-loop study of the tracker on the model; `--no-norm-correction` runs it without the norm step, as in release 1.0 (it then fails on the drift of Q) |
 | `flow/clock_branches.tcl` | clock insertion and skew by branch at SS and FF (`DB=... SPEF=... OUT=... openroad flow/clock_branches.tcl`) |
 
 A stage reruns when the content of one of its inputs changes. `build/` may be
