@@ -129,14 +129,16 @@ $(BUILD)/routed.odb: $(call stamps,$(BUILD)/global_route.odb $(CORNERS) flow/rou
 # database and DEF
 eco: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(call stamps,$(BUILD)/routed.odb $(CORNERS) flow/libraries.tcl constraints/func.sdc flow/eco.tcl \
-		flow/eco_swap.tcl flow/extract.tcl flow/timing_summary.tcl)
+		flow/eco_skew.tcl flow/eco_swap.tcl flow/extract.tcl flow/timing_summary.tcl)
 	@$(call start,eco)
 	DB=$(BUILD)/routed.odb SPEF=$(BUILD)/eco/routed.spef $(OPENROAD) flow/extract.tcl >> $$log 2>&1
+	$(OPENROAD) flow/eco_skew.tcl >> $$log 2>&1
+	DB=$(BUILD)/eco/skewed.odb SPEF=$(BUILD)/eco/skewed.spef $(OPENROAD) flow/extract.tcl >> $$log 2>&1
 	$(OPENROAD) flow/eco.tcl >> $$log 2>&1
 	DB=$(BUILD)/final.odb SPEF=$(BUILD)/eco/final.spef $(OPENROAD) flow/extract.tcl >> $$log 2>&1
 	$(OPENROAD) flow/eco_swap.tcl >> $$log 2>&1
 	$(call finish,eco)
-	cat $(BUILD)/eco/summary.txt
+	cat $(BUILD)/eco/skew_summary.txt $(BUILD)/eco/summary.txt
 	grep -v '^swap ' $(BUILD)/eco_swap/summary.txt
 
 # Clock slew repair on the final database: the typical-corner slew of every

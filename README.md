@@ -176,7 +176,7 @@ the latency and fanout report and the hand-off views. Each verdict goes to
 | `make cts` | clock trees, latency balancing, SRAM clock buffers, repair at SS and FF |
 | `make global_route` | global route, setup repair on its wires, congestion picture |
 | `make route` | detailed routing, antenna check, filler cells |
-| `make eco` | slew, capacitance, fanout, setup and hold repair on the extracted routed design, routing again, then threshold swaps on the rerouted extraction where setup still misses |
+| `make eco` | useful skew first (`flow/eco_skew.tcl`: a balance delay buffer above the launch of a setup miss comes out when its branch's captures keep the slack), then slew, capacitance, fanout, setup and hold repair on the extracted routed design, routing again, then threshold swaps on the rerouted extraction where setup still misses |
 | `make eco_clock` | clock pins over 55 ps at TT get a buffer for their far group of sinks, the touched clock nets are rerouted; the final database `closed.odb` |
 | `make route_report` | extracted timing of the final database and the layout picture |
 | `flow/clock_slew.tcl` | clock pin slew at TT over the repair target (`DB=... SPEF=... OUT=... openroad flow/clock_slew.tcl`) |
