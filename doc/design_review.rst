@@ -269,7 +269,22 @@ the faults below. Each was fixed at its cause before the next build.
        gives the far group of each leaf net over 55 ps a buffer of its own
        and reroutes the touched clock nets. The tree step is unchanged.
      - ``runs/route-5.rst`` (two trials), ``flow/clock_slew.tcl`` in the
-       stage, sign-off clocks check of route-5
+       stage, sign-off clocks check of route-5. A split at the tree stage
+       is studied in ``runs/cts-leaf.rst``
+   * - C10
+     - Balancing delays small gated branches, which it judges on placement
+       estimates, past the target while the lane branches that they feed
+       stay below it. At route-6's global route the ``rho`` branch launched
+       at 522 ps into lane A at 458 ps (-25.4 ps at SS), and on the routed
+       extraction the engine's job and rotation registers missed by up to
+       29.8 ps the same way.
+     - serious
+     - A useful-skew step first in the ECO (``flow/eco_skew.tcl``) takes a
+       balance delay buffer off the launch of the worst failing path when
+       every capture below it keeps the buffer's delay plus 20 ps. The
+       balancing itself is unchanged.
+     - ``runs/route-6.rst`` (six buffers taken off, setup -29.8 to -3.3 ps
+       before repair)
 
 Review of the changed specification
 -----------------------------------

@@ -189,3 +189,23 @@ the worst of SS and FF once the tree is built.
      - 0 router markers
      - 21,648 (global route)
      - route-5.rst
+   * - route-6
+     - RTL a915b68 (norm step), 102,057 cells, from an empty folder; ECO with useful skew (0f0caed)
+     - ECO reroute when recorded
+     - +2.4 (ECO repair, before reroute)
+     - 0.000
+     - +8 margin repaired (before reroute)
+     - 0
+     - 0 router markers (route stage)
+     - 21,703 (route stage)
+     - route-6.rst
+   * - cts-leaf
+     - route-4's placement, tree stage only, with a leaf split by location
+     - clock tree (study)
+     - -1.2
+     - -0.003
+     - +1.1 (FF)
+     - not run
+     - not run
+     - not recorded
+     - cts-leaf.rst

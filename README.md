@@ -36,7 +36,14 @@ one change is a norm step on Q's column 0 in every tracker run, made because
 `scripts/tracking_loop.py` failed on the drift of Q. With it the script
 passes (5.4e-4 after 100,000 runs on the model, against 3.9e-3), the
 tracker's unit testbench holds the RTL bit-exact to the model, and
-`signoff run --only lock,design,bench,coverage,mutants` passes. ROUTE6_STATUS
+`signoff run --only lock,design,bench,coverage,mutants` passes. Route-6 builds a915b68 from
+an empty folder (runs/route-6.rst). Its global route left setup at -25.4 ps
+at SS, from 64 ps of clock skew against a path launched from a small gated
+branch that balancing had delayed, so a useful-skew step joined the ECO
+(commit 0f0caed, `flow/eco_skew.tcl`) before the routed stages ran. At the
+time of this commit route-6 had routed with 0 markers and was rerouting
+after the ECO's repairs; its sign-off run had not started, so the RTL on
+main is not signed off.
 
 Route-5 is route-4's build of the third RTL freeze (commit 011a2d8),
 continued at commit 8365e75 with one new stage after the ECO: a clock slew
@@ -121,9 +128,20 @@ Known weaknesses, found in these runs:
   parent should time hold across this block flat.
 - The cause of the clock slew miss sits in the tree step: the tree builder
   gave two leaf buffers of a 48-register gated branch two sink groups 40 to
-  50 um apart each. The repair is an ECO on the routed database; the tree
-  step itself is unchanged, so a new placement can show it again, and the
-  ECO stage then repairs it again or fails.
+  50 um apart each. The repair is an ECO on the routed database, and the
+  tree step itself is unchanged, so a new placement can show it again, and
+  the ECO stage then repairs it again or fails. A split at the tree stage,
+  by location, took the estimated worst pin from 81.4 to 58.0 ps on
+  route-4's placement with timing unchanged (runs/cts-leaf.rst). It was not
+  routed, and it is not in the flow yet.
+- The useful-skew step (`flow/eco_skew.tcl`) undoes part of the balancing
+  on the branches it trims, so the paths they launch lose hold, which the
+  ECO's hold repair then buys back with buffers. It judges each removal on
+  the routed extraction before any repair and does not look again after the
+  reroute.
+- Route-6 needed 6,571 hold buffers after the tree against route-4's 2,502,
+  mostly for scan shifts between the factor store's threshold registers and
+  the shadow, whose gated branches lie about 95 ps apart at SS.
 - The ECO routes every signal net again, because a partial reroute stopped
   with DRT-1231 (runs/eco-trial.rst). It costs a full detailed route (about
   100 minutes on this machine) and moves wires after the repair, so the
