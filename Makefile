@@ -124,24 +124,32 @@ $(BUILD)/routed.odb: $(call stamps,$(BUILD)/global_route.odb $(CORNERS) flow/rou
 	$(call finish,route)
 	cat $(BUILD)/route/summary.txt
 
-# Timing repair on the routed database's extracted wires, routing again, then
-# threshold swaps on the extraction of the rerouted design; the final
-# database and DEF
+# Useful skew and timing repair on the routed database's extracted wires,
+# then routing again; final.odb and its extraction
 eco: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(call stamps,$(BUILD)/routed.odb $(CORNERS) flow/libraries.tcl constraints/func.sdc flow/eco.tcl \
-		flow/eco_skew.tcl flow/eco_swap.tcl flow/extract.tcl flow/timing_summary.tcl)
+		flow/eco_skew.tcl flow/extract.tcl flow/timing_summary.tcl)
 	@$(call start,eco)
 	DB=$(BUILD)/routed.odb SPEF=$(BUILD)/eco/routed.spef $(OPENROAD) flow/extract.tcl >> $$log 2>&1
 	$(OPENROAD) flow/eco_skew.tcl >> $$log 2>&1
 	DB=$(BUILD)/eco/skewed.odb SPEF=$(BUILD)/eco/skewed.spef $(OPENROAD) flow/extract.tcl >> $$log 2>&1
 	$(OPENROAD) flow/eco.tcl >> $$log 2>&1
 	DB=$(BUILD)/final.odb SPEF=$(BUILD)/eco/final.spef $(OPENROAD) flow/extract.tcl >> $$log 2>&1
-	$(OPENROAD) flow/eco_swap.tcl >> $$log 2>&1
 	$(call finish,eco)
 	cat $(BUILD)/eco/skew_summary.txt $(BUILD)/eco/summary.txt
+
+# Threshold swaps on the extraction of the rerouted design, a stage of its
+# own so that a change here does not route the ECO again; swapped.odb
+.PHONY: eco_swap
+eco_swap: $(BUILD)/swapped.odb
+$(BUILD)/swapped.odb: $(call stamps,$(BUILD)/final.odb $(CORNERS) constraints/func.sdc flow/eco_swap.tcl \
+		flow/timing_summary.tcl)
+	@$(call start,eco_swap)
+	$(OPENROAD) flow/eco_swap.tcl >> $$log 2>&1
+	$(call finish,eco_swap)
 	grep -v '^swap ' $(BUILD)/eco_swap/summary.txt
 
-# Clock slew repair on the final database: the typical-corner slew of every
+# Clock slew repair on the swapped database: the typical-corner slew of every
 # register and SRAM clock pin, a buffer for each far group of sinks on a leaf
 # net above the repair target, an incremental reroute of the touched clock
 # nets, and the slew and timing again on the new extraction. The stage fails
@@ -149,10 +157,10 @@ $(BUILD)/final.odb: $(call stamps,$(BUILD)/routed.odb $(CORNERS) flow/libraries.
 # closed.def, is the database that the reports, the GDS, the views and
 # sign-off read.
 eco_clock: $(BUILD)/closed.odb
-$(BUILD)/closed.odb: $(call stamps,$(BUILD)/final.odb $(CORNERS) constraints/func.sdc flow/eco_clock.tcl \
+$(BUILD)/closed.odb: $(call stamps,$(BUILD)/swapped.odb $(CORNERS) constraints/func.sdc flow/eco_clock.tcl \
 		flow/clock_slew.tcl flow/extract.tcl flow/timing_summary.tcl)
 	@$(call start,eco_clock)
-	DB=$(BUILD)/final.odb SPEF=$(BUILD)/eco/final.spef OUT=$(BUILD)/eco_clock/over_before.txt \
+	DB=$(BUILD)/swapped.odb SPEF=$(BUILD)/eco/final.spef OUT=$(BUILD)/eco_clock/over_before.txt \
 		$(OPENROAD) flow/clock_slew.tcl >> $$log 2>&1
 	$(OPENROAD) flow/eco_clock.tcl >> $$log 2>&1
 	DB=$@ SPEF=$(BUILD)/eco_clock/closed.spef $(OPENROAD) flow/extract.tcl >> $$log 2>&1

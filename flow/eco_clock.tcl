@@ -25,7 +25,7 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "below"}]
 if {$mode ni {below sibling}} {
   error "eco_clock: MODE must be below or sibling, not $mode"
 }
-read_db $out/final.odb
+read_db $out/swapped.odb
 source flow/corners.tcl
 source flow/settings.tcl
 source flow/timing_summary.tcl

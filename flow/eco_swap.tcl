@@ -7,6 +7,7 @@
 # ASAP7 draws the three thresholds of a cell alike but for the threshold
 # implant layers, so no pin, wire or placement changes and nothing is routed
 # again. A swap that takes hold below its margin at either corner is undone.
+# Reads final.odb with its extraction and writes swapped.odb.
 set out $::env(BUILD)
 read_db $out/final.odb
 source flow/corners.tcl
@@ -69,13 +70,21 @@ proc path_stages {path_end} {
 # to swap
 set swapped [dict create]
 for {set pass 1} {$pass <= 12} {incr pass} {
-  set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 400 \
-    -endpoint_path_count 1 -slack_max $setup_target]
-  if {[llength $ends] == 0} break
+  # Endpoint names are read out first, because a swap frees the path ends
+  # (route-6 stopped with a segmentation fault on the second endpoint)
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 400 \
+    -endpoint_path_count 1 -slack_max $setup_target] {
+    lappend endpoints [get_full_name [get_property $path_end endpoint]]
+  }
+  if {[llength $endpoints] == 0} break
   set changed 0
-  foreach path_end $ends {
-    set endpoint [get_property $path_end endpoint]
-    set current [find_timing_paths -path_delay max -to $endpoint -group_path_count 1]
+  foreach endpoint $endpoints {
+    set pins [get_pins -quiet $endpoint]
+    if {[llength $pins] == 0} {
+      set pins [get_ports $endpoint]
+    }
+    set current [find_timing_paths -path_delay max -to $pins -group_path_count 1]
     if {[llength $current] == 0 || [get_property [lindex $current 0] slack] >= $setup_target} continue
     set count 0
     foreach stage [path_stages [lindex $current 0]] {
@@ -94,28 +103,30 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     }
   }
   puts $summary [format "pass %d endpoints_below_target %d swaps %d worst_setup_ps %.1f" \
-    $pass [llength $ends] $changed [sta::worst_slack -max]]
+    $pass [llength $endpoints] $changed [sta::worst_slack -max]]
   if {$changed == 0} break
 }
 
 # Hold: a swapped cell on a path below the floor goes back to its threshold
 set undone 0
 for {set round 1} {$round <= 3} {incr round} {
-  set short [find_timing_paths -path_delay min -sort_by_slack -group_path_count 400 \
-    -endpoint_path_count 4 -slack_max $hold_floor]
-  set again 0
-  foreach path_end $short {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 400 \
+    -endpoint_path_count 4 -slack_max $hold_floor] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"
           || [catch {get_cells -of_objects $pin} inst] || [llength $inst] != 1} continue
-      set name [get_full_name $inst]
-      if {[dict exists $swapped $name]} {
-        replace_cell $name [dict get $swapped $name]
-        dict unset swapped $name
-        incr undone
-        incr again
-      }
+      lappend names [get_full_name $inst]
+    }
+  }
+  set again 0
+  foreach name [lsort -unique $names] {
+    if {[dict exists $swapped $name]} {
+      replace_cell $name [dict get $swapped $name]
+      dict unset swapped $name
+      incr undone
+      incr again
     }
   }
   if {$again == 0} break
@@ -131,5 +142,5 @@ dict for {name master} $swapped {
 close $summary
 timing_summary $out/eco_swap after
 
-write_db $out/final.odb
-write_def $out/final.def
+write_db $out/swapped.odb
+write_def $out/swapped.def

@@ -126,4 +126,16 @@ its branch's captures 0.9 ps of setup slack, under the 20 ps margin. The earlier
 cost hold (-19.6 ps at FF, on scan inputs next to the engine), which the
 repair bought back with 425 buffers, against 204 in route-4.
 
+After the reroute (0 router markers, 115,432 nets rerouted) the extraction
+read SS setup -2.7 ps (TNS -3.5 ps, two lane operand registers from
+``element[1]``), SS hold +20.9 ps and FF hold -1.0 ps (one scan input,
+``u_tracker.slot_y[64]`` to ``u_history.g_bank[1].u_sram.rdata[74]``).
+The threshold swap step then stopped with a segmentation fault in
+``get_property`` on a path end: it kept the path ends of a pass while its
+swaps changed the timing graph, and route-4 had had only one failing
+endpoint. The step now reads endpoint and cell names out first, and it is a
+make stage of its own (``eco_swap``, writing ``swapped.odb``), so that a
+change to it does not route the ECO again. The FF hold miss needs a hold
+repair after the reroute, which the flow does not have yet.
+
 The rest of the run had not finished when this record was written.
