@@ -191,10 +191,10 @@ the worst of SS and FF once the tree is built.
      - route-5.rst
    * - route-6
      - RTL a915b68 (norm step), 102,057 cells, from an empty folder; ECO with useful skew (0f0caed)
-     - ECO reroute when recorded
-     - +2.4 (ECO repair, before reroute)
-     - 0.000
-     - +8 margin repaired (before reroute)
+     - ECO rerouted; threshold swaps crashed (fixed), sign-off not run
+     - -2.7 (after the ECO's reroute)
+     - -0.004
+     - -1.0 (FF, after the ECO's reroute)
      - 0
      - 0 router markers (route stage)
      - 21,703 (route stage)

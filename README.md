@@ -40,10 +40,13 @@ tracker's unit testbench holds the RTL bit-exact to the model, and
 an empty folder (runs/route-6.rst). Its global route left setup at -25.4 ps
 at SS, from 64 ps of clock skew against a path launched from a small gated
 branch that balancing had delayed, so a useful-skew step joined the ECO
-(commit 0f0caed, `flow/eco_skew.tcl`) before the routed stages ran. At the
-time of this commit route-6 had routed with 0 markers and was rerouting
-after the ECO's repairs; its sign-off run had not started, so the RTL on
-main is not signed off.
+(commit 0f0caed, `flow/eco_skew.tcl`) before the routed stages ran. Route-6
+routed with 0 markers, and after the ECO's reroute its extraction read SS
+setup -2.7 ps and FF hold -1.0 ps (one scan input). The threshold swap step
+then crashed on a freed path end, which commit 66f4a9a fixes, and the hold
+miss needs a hold repair after the reroute, which the flow does not have
+yet. Route-6's sign-off run had not started when this landed, so the RTL
+on main is not signed off.
 
 Route-5 is route-4's build of the third RTL freeze (commit 011a2d8),
 continued at commit 8365e75 with one new stage after the ECO: a clock slew
