@@ -143,3 +143,110 @@ proc balance_clock {clock percentile tolerance rounds report} {
     [llength $all] [lindex $all 0] [lindex $all end] [balance_mean $all] $added $removed]
   return [expr {$added - $removed}]
 }
+
+# Splitting stretched leaves (runs/cts-leaf.rst). The tree builder can give
+# one leaf buffer two groups of sinks far apart and place the buffer between
+# them, so that the far pins see a slow edge. split_sinks divides a leaf
+# net's sinks into two groups by location (two-means) and returns
+# {near far far_centre}, far being the group whose centre lies farther from
+# the driver. Locations are in database units.
+proc split_centre {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + [lindex $point 0]}]
+    set sy [expr {$sy + [lindex $point 1]}]
+  }
+  set n [llength $points]
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+proc split_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc split_sinks {driver_xy sinks} {
+  set points {}
+  foreach iterm $sinks {
+    lappend points [list {*}[[$iterm getInst] getLocation] $iterm]
+  }
+  set sorted [lsort -real -index 3 [lmap p $points {list {*}$p [split_distance $p $driver_xy]}]]
+  set a [lrange [lindex $sorted 0] 0 1]
+  set b [lrange [lindex $sorted end] 0 1]
+  set ga $points
+  set gb {}
+  for {set round 0} {$round < 20} {incr round} {
+    set ga {}
+    set gb {}
+    foreach point $points {
+      if {[split_distance $point $a] <= [split_distance $point $b]} {
+        lappend ga $point
+      } else {
+        lappend gb $point
+      }
+    }
+    if {[llength $ga] == 0 || [llength $gb] == 0} break
+    set a [split_centre $ga]
+    set b [split_centre $gb]
+  }
+  if {[split_distance $a $driver_xy] > [split_distance $b $driver_xy]} {
+    lassign [list $ga $gb] gb ga
+    lassign [list $a $b] b a
+  }
+  return [list [lmap p $ga {lindex $p 2}] [lmap p $gb {lindex $p 2}] $b $a]
+}
+
+# Gives the far group of each leaf net in NETS its own buffer, of the leaf
+# buffer's cell, at the group's centre, driven from the leaf net (one level
+# deeper). A leaf is split when its far group has at least MIN_FAR sinks,
+# its group centres lie at least SEPARATION um apart and the far centre at
+# least REACH um from the leaf buffer. The buffers are PLACED, not legal:
+# the caller legalizes. Returns the new buffers' names.
+proc split_leaves {nets min_far separation reach prefix report} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set leaf [$driver getInst]
+    set master [$leaf getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] < 2 * $min_far} continue
+    set driver_xy [$leaf getLocation]
+    lassign [split_sinks $driver_xy $sinks] near far far_xy near_xy
+    if {[llength $far] < $min_far || [llength $near] == 0} continue
+    set apart [ord::dbu_to_microns [expr {int([split_distance $far_xy $near_xy])}]]
+    set out [ord::dbu_to_microns [expr {int([split_distance $far_xy $driver_xy])}]]
+    if {$apart < $separation || $out < $reach} continue
+    set index [llength $added]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set new_net [odb::dbNet_create $block ${prefix}net_$index]
+    $new_net setSigType CLOCK
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    foreach iterm [$buffer getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        $iterm connect $new_net
+      } else {
+        $iterm connect $net
+      }
+    }
+    lassign $far_xy x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend added [$buffer getName]
+    puts $report [format "net %s driver %s sinks %d moved %d separation_um %.1f reach_um %.1f buffer %s" \
+      [$net getName] [$leaf getName] [llength $sinks] [llength $far] $apart $out [$buffer getName]]
+  }
+  return $added
+}

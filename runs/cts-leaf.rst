@@ -79,3 +79,11 @@ route-6 had built its tree before the study ended, and the flow of a
 signed-off build must be the flow of its commit. It is the first change
 for the next build, with ``flow/eco_clock.tcl`` kept as a guard, which
 passes the database on unchanged when no pin is over its target.
+
+Adopted
+-------
+
+The pass is now in ``flow/cts.tcl`` with the same criterion. Route-7
+(runs/route-7.rst) is the first build with it: on that placement no leaf met
+the criterion and nothing was split, so ``flow/eco_clock.tcl`` stays in the
+flow as the clock slew repair, not only as a guard.

@@ -209,3 +209,13 @@ the worst of SS and FF once the tree is built.
      - not run
      - not recorded
      - cts-leaf.rst
+   * - route-7
+     - RTL a915b68, from an empty folder; leaf split at the tree stage in the flow
+     - detailed routing (ECO not run)
+     - -25.4 (global route)
+     - -0.144
+     - -8.6 (FF, global route)
+     - 0
+     - 0 router markers
+     - 21,703
+     - route-7.rst

@@ -135,8 +135,11 @@ Known weaknesses, found in these runs:
   tree step itself is unchanged, so a new placement can show it again, and
   the ECO stage then repairs it again or fails. A split at the tree stage,
   by location, took the estimated worst pin from 81.4 to 58.0 ps on
-  route-4's placement with timing unchanged (runs/cts-leaf.rst). It was not
-  routed, and it is not in the flow yet.
+  route-4's placement with timing unchanged (runs/cts-leaf.rst). It is now
+  in the tree step, but on route-7's placement it split nothing
+  (runs/route-7.rst): the leaf that route-6's ECO split is not stretched by
+  location, so the clock slew ECO stays and its hold cost (route-6: FF hold
+  -4.8 ps after its reroute, with no hold repair after it) is still open.
 - The useful-skew step (`flow/eco_skew.tcl`) undoes part of the balancing
   on the branches it trims, so the paths they launch lose hold, which the
   ECO's hold repair then buys back with buffers. It judges each removal on
