@@ -151,8 +151,10 @@ $(BUILD)/swapped.odb: $(call stamps,$(BUILD)/final.odb $(CORNERS) constraints/fu
 
 # Clock slew repair on the swapped database: the typical-corner slew of every
 # register and SRAM clock pin, a buffer for each far group of sinks on a leaf
-# net above the repair target, an incremental reroute of the touched clock
-# nets, and the slew and timing again on the new extraction. The stage fails
+# net above the repair target, hold buffers where hold at either corner is
+# under its margin (the last hold repair after the ECO's full reroute), an
+# incremental reroute of the touched nets, and the slew and timing again on
+# the new extraction. The stage fails
 # if a clock pin is still over the limit. The result, closed.odb and
 # closed.def, is the database that the reports, the GDS, the views and
 # sign-off read.
