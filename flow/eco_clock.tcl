@@ -16,7 +16,7 @@
 # the worst clock pin from 68.3 to 52.0 ps at TT; below left setup at +5.6 ps
 # (SS) and hold at +1.3 ps (FF), sibling -2.2 and -1.2 ps, because the
 # longer input net delays the whole gated branch.
-# After the split, hold is repaired to HOLD_MARGIN at both corners with
+# After the split, hold is repaired to an 8 ps margin at both corners with
 # buffers, on the extraction of the rerouted design: the ECO's full reroute
 # moves every wire, clock nets included, after its own hold repair (route-6:
 # 8 ps before the reroute, -1.0 ps at FF after it), so the last hold repair
