@@ -249,7 +249,24 @@ foreach net $touched {
 }
 puts $summary "rerouted_nets [llength $unique] [join [lmap n $unique {$n getName}]]"
 global_route -end_incremental
-detailed_route -droute_end_iter 30 -output_drc $out/eco_clock/drc.rpt -verbose 1
+# A partial reroute stopped with DRT-1231 (a pin without access point) on
+# scan inputs beside new hold buffers in a trial on route-1's database
+# (runs/eco-trial.rst), and removing every signal wire let the router reach
+# those pins. The same fallback stands here, at the cost of a full detailed
+# route.
+if {[catch {detailed_route -droute_end_iter 30 -output_drc $out/eco_clock/drc.rpt -verbose 1} message]} {
+  puts $summary "partial reroute stopped: [string map {\n { }} $message]"
+  set all 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+      incr all
+    }
+  }
+  puts $summary "rerouted_nets_fallback $all"
+  detailed_route -droute_end_iter 30 -output_drc $out/eco_clock/drc.rpt -verbose 1
+}
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
