@@ -285,6 +285,19 @@ the faults below. Each was fixed at its cause before the next build.
        balancing itself is unchanged.
      - ``runs/route-6.rst`` (six buffers taken off, setup -29.8 to -3.3 ps
        before repair)
+   * - C11
+     - The ECO repairs hold to 8 ps and then routes every signal net again,
+       clock nets included, so the hold it bought does not survive the
+       reroute: route-6 read FF hold -1.0 ps after it (one scan input), and
+       the clock slew stage's extra leaf buffer later cost -4.8 ps, with no
+       hold repair after either.
+     - serious
+     - The clock ECO stage, the last to change the netlist, repairs hold to
+       8 ps at both corners after its leaf split, on the extraction of the
+       rerouted design, and reroutes the new buffers' nets with the split
+       clock nets; if that partial reroute stops, every signal net is
+       routed again.
+     - ``runs/route-8.rst``
 
 Review of the changed specification
 -----------------------------------

@@ -219,3 +219,13 @@ the worst of SS and FF once the tree is built.
      - 0 router markers
      - 21,703
      - route-7.rst
+   * - route-8
+     - RTL a915b68, from an empty folder; hold repair in the clock ECO stage (1b6bfce)
+     - clock ECO stage (partial reroute running)
+     - +8.1 (after the threshold swaps)
+     - 0.000
+     - -1.0 (FF, before the clock ECO's hold repair)
+     - 0
+     - 0 router markers (ECO reroute)
+     - 21,703 (route stage)
+     - route-8.rst

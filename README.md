@@ -36,17 +36,24 @@ one change is a norm step on Q's column 0 in every tracker run, made because
 `scripts/tracking_loop.py` failed on the drift of Q. With it the script
 passes (5.4e-4 after 100,000 runs on the model, against 3.9e-3), the
 tracker's unit testbench holds the RTL bit-exact to the model, and
-`signoff run --only lock,design,bench,coverage,mutants` passes. Route-6 builds a915b68 from
+`signoff run --only lock,design,bench,coverage,mutants` passes. Route-6 built a915b68 from
 an empty folder (runs/route-6.rst). Its global route left setup at -25.4 ps
 at SS, from 64 ps of clock skew against a path launched from a small gated
 branch that balancing had delayed, so a useful-skew step joined the ECO
-(commit 0f0caed, `flow/eco_skew.tcl`) before the routed stages ran. Route-6
-routed with 0 markers, and after the ECO's reroute its extraction read SS
-setup -2.7 ps and FF hold -1.0 ps (one scan input). The threshold swap step
-then crashed on a freed path end, which commit 66f4a9a fixes, and the hold
-miss needs a hold repair after the reroute, which the flow does not have
-yet. Route-6's sign-off run had not started when this landed, so the RTL
-on main is not signed off.
+(commit 0f0caed, `flow/eco_skew.tcl`). Route-6 routed with 0 markers, and
+after the ECO's full reroute its extraction read SS setup -2.7 ps and FF
+hold -1.0 ps (one scan input): the reroute moves every wire after the ECO's
+hold repair. Route-7 added a leaf split by location to the tree step, which
+split nothing on this placement (runs/route-7.rst).
+
+Route-8 (runs/route-8.rst) builds a915b68 from an empty folder with the
+clock ECO stage now repairing hold after the last full reroute (commit
+1b6bfce). Its stages through the ECO repeat route-6's figures exactly; the
+threshold swaps took SS setup from -2.7 to +8.1 ps, and FF hold stood at
+-1.0 ps when the clock ECO stage began, which found 24 hold endpoints
+under the 8 ps margin and inserted 26 buffers. The stage's partial reroute,
+the final extraction and the sign-off run had not finished when this
+landed, so the RTL on main is not signed off.
 
 Route-5 is route-4's build of the third RTL freeze (commit 011a2d8),
 continued at commit 8365e75 with one new stage after the ECO: a clock slew
@@ -138,8 +145,10 @@ Known weaknesses, found in these runs:
   route-4's placement with timing unchanged (runs/cts-leaf.rst). It is now
   in the tree step, but on route-7's placement it split nothing
   (runs/route-7.rst): the leaf that route-6's ECO split is not stretched by
-  location, so the clock slew ECO stays and its hold cost (route-6: FF hold
-  -4.8 ps after its reroute, with no hold repair after it) is still open.
+  location, so the clock slew ECO stays. Its hold cost (route-6: FF hold
+  -4.8 ps after its reroute) is now repaired in the same stage before its
+  reroute, with the split's new clock nets timed without wire load; route-8
+  is the first run of it.
 - The useful-skew step (`flow/eco_skew.tcl`) undoes part of the balancing
   on the branches it trims, so the paths they launch lose hold, which the
   ECO's hold repair then buys back with buffers. It judges each removal on
@@ -153,7 +162,10 @@ Known weaknesses, found in these runs:
   100 minutes on this machine) and moves wires after the repair, so the
   threshold swaps after it (`flow/eco_swap.tcl`) must take up what the
   reroute loses. The clock slew stage's partial reroute of four clock nets
-  routed clean, but took 41 minutes.
+  routed clean, but took 41 minutes. That stage's hold buffers now go
+  through the same partial reroute, where the route-1 trial met DRT-1231;
+  if it stops, the stage routes every signal net again (about 100 more
+  minutes).
 - In route-4 the hold repair after the tree put a buffer on the output of
   the tracker engine's job register, in front of the job decode, where it
   delays every setup path from that register (runs/route-4.rst).
@@ -178,7 +190,11 @@ proof and `signoff run signoff/mdet.toml --only
 lock,design,bench,coverage,mutants`. It took 21.4 minutes on a clean clone of
 cfc9e9e with an empty HOME and 14 cores to itself, 31.5 minutes on
 9911984 and 37 minutes on b7df21e, each pinned to 7 cores while a flow run
-used the others. Coverage stands
+used the others, and 29.4 minutes (1,765 s) on 1b6bfce beside a flow run's
+global placement and placement. The layout half sets the pace: synthesis
+(497 s), floorplan (133 s) and global placement (895 s) run one after the
+other, and global placement gained nothing from 14 threads, so the aim of
+20 minutes is not met. Coverage stands
 at 97.5% of lines and 94.5% of branches.
 
 `make signoff` rebuilds every stage from the committed files (about three and
@@ -201,7 +217,7 @@ the latency and fanout report and the hand-off views. Each verdict goes to
 | `make global_route` | global route, setup repair on its wires, congestion picture |
 | `make route` | detailed routing, antenna check, filler cells |
 | `make eco` | useful skew first (`flow/eco_skew.tcl`: a balance delay buffer above the launch of a setup miss comes out when its branch's captures keep the slack), then slew, capacitance, fanout, setup and hold repair on the extracted routed design, routing again, then threshold swaps on the rerouted extraction where setup still misses |
-| `make eco_clock` | clock pins over 55 ps at TT get a buffer for their far group of sinks, the touched clock nets are rerouted; the final database `closed.odb` |
+| `make eco_clock` | clock pins over 55 ps at TT get a buffer for their far group of sinks, hold under 8 ps at SS or FF gets hold buffers, the touched nets are rerouted (every signal net if that partial reroute stops); the final database `closed.odb` |
 | `make route_report` | extracted timing of the final database and the layout picture |
 | `flow/clock_slew.tcl` | clock pin slew at TT over the repair target (`DB=... SPEF=... OUT=... openroad flow/clock_slew.tcl`) |
 | `make gds` | GDS streamed with KLayout from the platform's layer map |
