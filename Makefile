@@ -151,10 +151,11 @@ $(BUILD)/swapped.odb: $(call stamps,$(BUILD)/final.odb $(CORNERS) constraints/fu
 
 # Clock slew repair on the swapped database: the typical-corner slew of every
 # register and SRAM clock pin, a buffer for each far group of sinks on a leaf
-# net above the repair target, hold buffers where hold at either corner is
-# under its margin (the last hold repair after the ECO's full reroute), an
-# incremental reroute of the touched nets, and the slew and timing again on
-# the new extraction. The stage fails
+# net above the repair target and an incremental reroute of the touched
+# clock nets, then, on that result's extraction, hold buffers where hold at
+# either corner is under its margin (the last hold repair after the last
+# reroute) with an incremental reroute of their nets, and the slew and
+# timing again on the new extraction. The stage fails
 # if a clock pin is still over the limit. The result, closed.odb and
 # closed.def, is the database that the reports, the GDS, the views and
 # sign-off read.
@@ -164,12 +165,14 @@ $(BUILD)/closed.odb: $(call stamps,$(BUILD)/swapped.odb $(CORNERS) constraints/f
 	@$(call start,eco_clock)
 	DB=$(BUILD)/swapped.odb SPEF=$(BUILD)/eco/final.spef OUT=$(BUILD)/eco_clock/over_before.txt \
 		$(OPENROAD) flow/clock_slew.tcl >> $$log 2>&1
-	$(OPENROAD) flow/eco_clock.tcl >> $$log 2>&1
+	PASS=split $(OPENROAD) flow/eco_clock.tcl >> $$log 2>&1
+	DB=$(BUILD)/eco_clock/split.odb SPEF=$(BUILD)/eco_clock/split.spef $(OPENROAD) flow/extract.tcl >> $$log 2>&1
+	PASS=hold $(OPENROAD) flow/eco_clock.tcl >> $$log 2>&1
 	DB=$@ SPEF=$(BUILD)/eco_clock/closed.spef $(OPENROAD) flow/extract.tcl >> $$log 2>&1
 	DB=$@ SPEF=$(BUILD)/eco_clock/closed.spef OUT=$(BUILD)/eco_clock/over_after.txt \
 		$(OPENROAD) flow/clock_slew.tcl >> $$log 2>&1
 	$(call finish,eco_clock)
-	cat $(BUILD)/eco_clock/summary.txt
+	cat $(BUILD)/eco_clock/summary_split.txt $(BUILD)/eco_clock/summary_hold.txt
 	tail -1 $(BUILD)/eco_clock/over_before.txt
 	tail -1 $(BUILD)/eco_clock/over_after.txt
 	grep -q ' over_limit 0 ' $(BUILD)/eco_clock/over_after.txt || { rm -f $@; exit 1; }

@@ -100,8 +100,42 @@ Clock ECO with the hold repair
    hold repair (eco_clock.log): 24 endpoints under the 8 ps margin, 26 hold buffers,
      legalized with every older cell locked (max displacement 1.2 um)
 
-The stage's partial reroute had started when this record was written; its
-markers, the final extraction, the clock slew after it, the final timing,
-the GDS and the sign-off run had not finished, and no layout picture of
-this run is committed yet (its placement equals route-6's,
-runs/img/route-6-place.png).
+.. code-block:: text
+
+   eco_clock 3,737 s: clknet_2_1_0_u_factor_store.u_shadow_diagonal_c4.gated_clk,
+     12 sinks, 6 moved to clkslew_0 at (116.46, 139.86) um
+     hold before -1.0 ps, 26 buffers, 8.1 ps on the repair's view (split nets without wire)
+     rerouted 53 nets, 0 router markers (no DRT-1231)
+     over_after.txt  max_ps 52.7 over_target 0 over_limit 0 pins 11630
+   route_report 237 s, gds 31 s (final extraction):
+     SS setup +8.1, SS hold +20.8, FF setup +268.8, FF hold -4.6 (TNS -4.6) ps
+   FF hold -4.6 u_factor_store.u_shadow.q[199]_reg -> u_factor_store.u_shadow_diagonal_c4.q[13]_reg/SI
+     capture clock through clkslew_0: 37.0 ps on the extraction, with the
+     wire from the leaf buffer at (141.6, 116.9) um, which the repair did not see
+
+Sign-off (``make signoff``)
+---------------------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL mdet (not signed off): 28 passed; failed: slack;
+     not applicable: frozen, antenna, rebuilt, levels, faults
+   fail hold/func/FF:  -0.004623 ns, u_factor_store.u_shadow.q[199]_reg/QN to
+                       u_factor_store.u_shadow_diagonal_c4.q[13]_reg/SI; 1 of 23843 endpoints
+   fail hold/shift/FF: the same path
+
+Every other check passed, clocks, electrical, rtl, drc, lvs, routing and
+ir among them.
+
+A second hold pass, as a study
+------------------------------
+
+The committed stage (hold repair only, as no pin was over the slew target)
+ran once more on a copy of route-8's closed.odb and its extraction, in a
+folder outside the build: 3 endpoints under 8 ps, 4 hold buffers, 8 nets
+rerouted, 0 markers. ``flow/route_report.tcl`` on the result read SS setup
++8.1, SS hold +20.8, FF setup +268.8 and FF hold +8.1 ps. A hold repair on
+an extraction that holds every wire therefore meets its margin after the
+partial reroute, so the stage now runs in two passes: the split and its
+reroute, an extraction, then the hold repair and its reroute. No sign-off
+ran on the study's database, which make does not build.

@@ -221,10 +221,10 @@ the worst of SS and FF once the tree is built.
      - route-7.rst
    * - route-8
      - RTL a915b68, from an empty folder; hold repair in the clock ECO stage (1b6bfce)
-     - clock ECO stage (partial reroute running)
-     - +8.1 (after the threshold swaps)
+     - GDS and a whole sign-off run (SIGNOFF FAIL: slack, one FF hold endpoint)
+     - +8.1
      - 0.000
-     - -1.0 (FF, before the clock ECO's hold repair)
+     - -4.6 (FF)
      - 0
      - 0 router markers (ECO reroute)
      - 21,703 (route stage)
