@@ -95,7 +95,7 @@ module mdet #(
   logic        trk_copy_pending;
   logic        trk_slot_occupied;
   logic        fs_shadow_full;
-  logic        fs_swap_lock;
+  logic        fs_copy_allowed;
   logic        hist_warmup;
   logic        hist_load_guard;
   logic        evt_applied;
@@ -132,7 +132,7 @@ module mdet #(
     .trk_busy          (trk_busy),
     .trk_run_active    (trk_run_active),
     .fs_shadow_full    (fs_shadow_full),
-    .fs_swap_lock      (fs_swap_lock),
+    .fs_copy_allowed   (fs_copy_allowed),
     .trk_slot_occupied (trk_slot_occupied),
     .hist_warmup       (hist_warmup),
     .hist_load_guard   (hist_load_guard),
@@ -194,7 +194,6 @@ module mdet #(
   logic [319:0] trk_copy_q;
   logic [203:0] trk_copy_r;
   logic [7:0]   trk_copy_order;
-  logic         fs_copy_allowed;
 
   mdet_tracker u_tracker (
     .clk               (clk),
@@ -230,7 +229,6 @@ module mdet #(
     .trk_copy_r        (trk_copy_r),
     .trk_copy_order    (trk_copy_order),
     .fs_copy_allowed   (fs_copy_allowed),
-    .fs_swap_lock      (fs_swap_lock),
     .fs_swap_sw        (fs_swap_sw)
   );
 
@@ -276,7 +274,6 @@ module mdet #(
     .fe_tag              (fe_tag),
     .fs_copy_allowed     (fs_copy_allowed),
     .fs_shadow_full      (fs_shadow_full),
-    .fs_swap_lock        (fs_swap_lock),
     .fs_swap_sw          (fs_swap_sw),
     .fs_swap_tag         (fs_swap_tag),
     .q_active            (q_active),

@@ -19,7 +19,6 @@ module mdet_factor_store (
   input  logic [11:0]  fe_tag,
   output logic         fs_copy_allowed,
   output logic         fs_shadow_full,
-  output logic         fs_swap_lock,
   output logic         fs_swap_sw,
   output logic [11:0]  fs_swap_tag,
   output logic [319:0] q_active,
@@ -274,10 +273,11 @@ module mdet_factor_store (
   // shadow state and swap decision
   logic shadow_software;
   logic swap;
+  logic swap_lock;
   logic [4:0] lock_count;
 
   assign swap = fe_accept & fe_boundary & fs_shadow_full;
-  assign fs_copy_allowed = ~fs_swap_lock & ~swap;
+  assign fs_copy_allowed = ~swap_lock & ~swap;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -296,15 +296,15 @@ module mdet_factor_store (
   always_ff @(posedge clk) begin
     if (core_rst) begin
       lock_count <= '0;
-      fs_swap_lock <= 1'b0;
+      swap_lock <= 1'b0;
     end else if (swap) begin
       lock_count <= 5'd19;
-      fs_swap_lock <= 1'b1;
+      swap_lock <= 1'b1;
     end else begin
       if (lock_count != 5'd0) begin
         lock_count <= lock_count - 5'd1;
       end
-      fs_swap_lock <= lock_count > 5'd1;
+      swap_lock <= lock_count > 5'd1;
     end
   end
 

@@ -33,7 +33,7 @@ module mdet_regbank_core (
   input  logic        trk_busy,
   input  logic        trk_run_active,
   input  logic        fs_shadow_full,
-  input  logic        fs_swap_lock,
+  input  logic        fs_copy_allowed,
   input  logic        trk_slot_occupied,
   input  logic        hist_warmup,
   input  logic        hist_load_guard,
@@ -281,7 +281,7 @@ module mdet_regbank_core (
       WORD_CTRL:        local_rdata = {10'd0, cfg_cw_phase, 2'd0, cfg_track_index, 7'd0, cfg_track_en};
       WORD_STEP:        local_rdata = {16'd0, cfg_step};
       WORD_STATUS:      local_rdata = {24'd0, trk_copy_pending, hist_load_guard, hist_warmup, trk_slot_occupied,
-                                       fs_swap_lock, fs_shadow_full, trk_run_active, trk_busy};
+                                       ~fs_copy_allowed, fs_shadow_full, trk_run_active, trk_busy};
       WORD_CNT_APPLIED: local_rdata = {16'd0, count_applied};
       WORD_CNT_LATE:    local_rdata = {16'd0, count_late};
       WORD_CNT_EARLY:   local_rdata = {16'd0, count_early};

@@ -67,7 +67,12 @@ module mdet_regbank_fabric (
 
   // Reset flag answer and sticky status
   logic core_reset_sticky;
+  logic core_reset_next;
   logic status_write;
+
+  // An HSTATUS read takes the value that the register takes at its own
+  // address phase, so it sees the flag at once and a W1C just before it.
+  assign core_reset_next = flag_seen | (core_reset_sticky & ~(status_write & hwdata[0]));
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -75,7 +80,7 @@ module mdet_regbank_fabric (
       core_reset_sticky <= 1'b0;
     end else begin
       core_reset_ack <= flag_seen;
-      core_reset_sticky <= flag_seen | (core_reset_sticky & ~(status_write & hwdata[0]));
+      core_reset_sticky <= core_reset_next;
     end
   end
 
@@ -209,7 +214,7 @@ module mdet_regbank_fabric (
     else if (address_phase && !is_bad && word == WORD_ID)
       hrdata <= ID_VALUE;
     else if (address_phase && !is_bad && word == WORD_HSTATUS)
-      hrdata <= {30'd0, ~flag_seen, core_reset_sticky};
+      hrdata <= {30'd0, ~flag_seen, core_reset_next};
     else if (state == REQUEST && ack_seen && !flag_seen)
       hrdata <= bus_rdata;
   end

@@ -31,7 +31,6 @@ module mdet_tracker (
   output logic [203:0] trk_copy_r,
   output logic [7:0]   trk_copy_order,
   input  logic         fs_copy_allowed,
-  input  logic         fs_swap_lock,
   input  logic         fs_swap_sw,
 
   output logic         evt_applied,
@@ -68,7 +67,7 @@ module mdet_tracker (
   logic       finish;
   logic       copy_now;
 
-  assign busy = cfg_track_en || run_active || occupied || copy_pending || fs_swap_lock;
+  assign busy = cfg_track_en || run_active || occupied || copy_pending || !fs_copy_allowed;
   // A run that can start at the edge of a software swap takes the candidate first, so only a
   // candidate left waiting is discarded. An accept that meets the swap or a cleared enable goes too.
   assign arrival = hist_cand_valid && accept_age[2] && occupied;

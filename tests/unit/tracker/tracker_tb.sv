@@ -32,7 +32,6 @@ module tracker_tb;
   logic         fe_accept = 1'b0;
   logic         fe_boundary = 1'b0;
   logic [11:0]  fe_tag = '0;
-  logic         fs_swap_lock = 1'b0;
   logic         fs_swap_sw = 1'b0;
   logic         fac_req = 1'b0;
   logic         fac_write = 1'b0;
@@ -78,7 +77,6 @@ module tracker_tb;
     .trk_copy_r        (trk_copy_r),
     .trk_copy_order    (trk_copy_order),
     .fs_copy_allowed   (fs_copy_allowed),
-    .fs_swap_lock      (fs_swap_lock),
     .fs_swap_sw        (fs_swap_sw),
     .evt_applied       (evt_applied),
     .evt_slot_discard  (evt_slot_discard),
