@@ -55,9 +55,11 @@ if {$hold < $hold_margin || $setup < 0 || $electrical > 0 || $skewed > 0} {
   global_route -start_incremental
 
   # Slew, capacitance and fanout first, with the same fanout limit as at
-  # placement
+  # placement, with scan_en released from its case analysis as there
   set_max_fanout 32 [current_design]
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+  set_case_analysis 0 [get_ports scan_en]
 
   # Setup by sizing and threshold swaps only. Rebuffering a routed net
   # stopped with RSZ-0074 in an earlier run, because the incremental router

@@ -15,10 +15,14 @@ global_route -allow_congestion -verbose
 estimate_parasitics -global_routing
 timing_summary $out/global_route first
 
-# Setup repair on the routed wires at both corners. Nets that the repair or
-# legalization touched are routed again. Hold repair is left out here, since
-# on these parasitics it made no progress in five minutes.
+# Electrical repair releases scan_en as at placement, so its tree is kept
+# like any other net. Setup repair on the routed wires at both corners. Nets
+# that the repair or legalization touched are routed again. Hold repair is
+# left out here, since on these parasitics it made no progress in five
+# minutes.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 global_route -start_incremental
 detailed_placement
