@@ -154,25 +154,29 @@ $(BUILD)/swapped.odb: $(call stamps,$(BUILD)/final.odb $(CORNERS) constraints/fu
 # net above the repair target and an incremental reroute of the touched
 # clock nets, then, on that result's extraction, hold buffers where hold at
 # either corner is under its margin (the last hold repair after the last
-# reroute) with an incremental reroute of their nets, and the slew and
-# timing again on the new extraction. The stage fails
-# if a clock pin is still over the limit. The result, closed.odb and
-# closed.def, is the database that the reports, the GDS, the views and
+# reroute) with an incremental reroute of their nets, then the same in the
+# shift mode on the next extraction, with the scan enable tree's insertion
+# delay and slack, and the slew and timing again on the last extraction. The
+# stage fails if a clock pin is still over the limit. The result, closed.odb
+# and closed.def, is the database that the reports, the GDS, the views and
 # sign-off read.
 eco_clock: $(BUILD)/closed.odb
-$(BUILD)/closed.odb: $(call stamps,$(BUILD)/swapped.odb $(CORNERS) constraints/func.sdc flow/eco_clock.tcl \
-		flow/clock_slew.tcl flow/extract.tcl flow/timing_summary.tcl)
+$(BUILD)/closed.odb: $(call stamps,$(BUILD)/swapped.odb $(CORNERS) constraints/func.sdc constraints/shift.sdc \
+		flow/eco_clock.tcl flow/clock_slew.tcl flow/extract.tcl flow/timing_summary.tcl)
 	@$(call start,eco_clock)
 	DB=$(BUILD)/swapped.odb SPEF=$(BUILD)/eco/final.spef OUT=$(BUILD)/eco_clock/over_before.txt \
 		$(OPENROAD) flow/clock_slew.tcl >> $$log 2>&1
 	PASS=split $(OPENROAD) flow/eco_clock.tcl >> $$log 2>&1
 	DB=$(BUILD)/eco_clock/split.odb SPEF=$(BUILD)/eco_clock/split.spef $(OPENROAD) flow/extract.tcl >> $$log 2>&1
 	PASS=hold $(OPENROAD) flow/eco_clock.tcl >> $$log 2>&1
+	DB=$(BUILD)/eco_clock/held.odb SPEF=$(BUILD)/eco_clock/held.spef $(OPENROAD) flow/extract.tcl >> $$log 2>&1
+	PASS=shift $(OPENROAD) flow/eco_clock.tcl >> $$log 2>&1
 	DB=$@ SPEF=$(BUILD)/eco_clock/closed.spef $(OPENROAD) flow/extract.tcl >> $$log 2>&1
 	DB=$@ SPEF=$(BUILD)/eco_clock/closed.spef OUT=$(BUILD)/eco_clock/over_after.txt \
 		$(OPENROAD) flow/clock_slew.tcl >> $$log 2>&1
 	$(call finish,eco_clock)
-	cat $(BUILD)/eco_clock/summary_split.txt $(BUILD)/eco_clock/summary_hold.txt
+	cat $(BUILD)/eco_clock/summary_split.txt $(BUILD)/eco_clock/summary_hold.txt \
+		$(BUILD)/eco_clock/summary_shift.txt $(BUILD)/eco_clock/scan_enable.txt
 	tail -1 $(BUILD)/eco_clock/over_before.txt
 	tail -1 $(BUILD)/eco_clock/over_after.txt
 	grep -q ' over_limit 0 ' $(BUILD)/eco_clock/over_after.txt || { rm -f $@; exit 1; }

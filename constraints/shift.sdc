@@ -6,8 +6,11 @@ create_clock -name hclk -period 4000 [get_ports hclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shift: every flop takes SI and every clock gate passes its clock
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed here like the other tester inputs, from the port to the
+# SE pin of every scan flop and the test enable of every clock gate, so no
+# case analysis holds it. None is needed for the shift function either: the
+# flops' Liberty checks SI and D whatever SE is, and the timer passes the
+# clock through a clock gate whatever its enables are.
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

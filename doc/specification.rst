@@ -770,7 +770,7 @@ Timing constraints
      - ``scan_en`` = 0
    * - ``shift``
      - ``clk`` and ``hclk`` at 4.0 ns from the tester, timed separately
-     - ``scan_en`` = 1
+     - none
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock in every
 mode. Cells and nets carry 5% OCV derates, and the SRAMs 10%, because their
@@ -801,9 +801,14 @@ registers, inputs go straight to flops and outputs come straight from flops.
      - 1.25 ns out
      - 1.22 ns
 
-In ``shift`` every port has 1.0 ns in and out. The verdict inputs come from
-the far neighbor and have the least room, which is why verdict handling sits
-under their pins.
+In ``shift`` every port has 1.0 ns in and out. ``scan_en`` is timed there
+against ``clk`` like the other tester inputs, from the port to the SE pin of
+every scan flop and the test enable of every clock gate, so that mode holds
+no constant on it. The flops' timing checks on D and SI do not depend on SE,
+and the timer passes the clock through a clock gate whatever its enables, so
+the shift paths are timed without one. The verdict inputs come from the far
+neighbor and have the least room in ``func``, which is why verdict handling
+sits under their pins.
 
 Crossings between ``clk`` and ``hclk`` carry ``set_max_delay
 -ignore_clock_latency`` of one ``clk`` period with ``set_false_path -hold``.
