@@ -224,8 +224,8 @@ that sample ``rst_n`` low and high again.
    * - ``hresetn``
      - The slave takes no transfer, ``hreadyout`` is high and ``hresp`` is
        low. Vectors, decisions and verdicts carry on unchanged.
-     - A transfer may start in the first ``hclk`` cycle after ``hresetn``
-       rises. A core-register
+     - A transfer may start with its address phase sampled at the first
+       ``hclk`` edge that samples ``hresetn`` high. A core-register
        access waits at least five ``hclk`` cycles before the slave raises its
        request. The core's configuration is untouched.
 

@@ -301,7 +301,8 @@ copy that a run makes.
 
 The load guard starts with a swap whose shadow was filled by ``LOAD``. For a
 boundary vector accepted at edge n that swaps such a shadow, load_tag is its
-tag, and the guard judges every verdict sampled at edge n+3 or later. It ends
+tag. ``LOAD_GUARD`` reads 1 from edge n+2, and the guard judges every verdict
+sampled at edge n+3 or later. It ends
 with the recording of the vector with tag load_tag + 1023, and a later load
 swap starts it again. A core reset clears it.
 
@@ -340,15 +341,16 @@ the cases of a core reset given under Resets.
    * - Transfer
      - Response
    * - ``hsize`` other than 3'b010, or ``haddr[1:0]`` not 0
-     - ERROR
+     - ERROR, with no wait state
    * - address not in the register map
-     - ERROR
+     - ERROR, with no wait state
    * - write to ``ID`` or ``STATUS``
-     - ERROR
+     - ERROR, with no wait state
    * - factor write (``LOAD``, ``ORDER``, Q, R) while ``STATUS.BUSY`` is 1
      - ERROR, after the wait states
    * - core register while the fabric sees the core's reset flag
-     - ERROR
+     - ERROR, with no wait state when the flag is seen at the address
+       phase, else after the wait states
    * - anything else
      - OKAY
 
@@ -561,7 +563,9 @@ Unused bits read 0 and ignore writes.
      - [3]
      - RO
      - 0
-     - copies are locked after a swap (edges n+1 to n+20)
+     - 1 in the state after edges n to n+19, n being the edge that accepts
+       the swapping vector, so copies and factor writes sampled at edges n+1
+       to n+20 meet the lock
    * - ``SLOT_OCCUPIED``
      - [4]
      - RO
@@ -689,8 +693,9 @@ Row i is the input stream and column k the layer, so Q[2][1] sits at 0x124.
 Q, R and ``ORDER`` reach the working copy only. A write stores the value with
 the guard bits zero and a read returns the working value rounded as at the
 copy, so a written value reads back unchanged while no run intervenes. Reads
-during a run return undefined values. Written factors reach the detector only
-through ``LOAD`` and the swap that follows it.
+during a run return undefined values. Written factors reach the shadow with
+the next copy, from ``LOAD`` or from a run, and only a ``LOAD`` copy starts the
+load guard, so software loads factors as in Loading factors.
 
 
 Loading factors
@@ -704,7 +709,7 @@ Loading factors
 4. Write 1 to ``LOAD``. The copy follows at the first edge at which copies are
    allowed, and ``SHADOW_FULL`` reads 1.
 5. The next boundary vector and every later vector use the new factors.
-   ``SHADOW_FULL`` then reads 0 and ``LOAD_GUARD`` 1.
+   ``SHADOW_FULL`` then reads 0, and ``LOAD_GUARD`` 1 one cycle later.
 6. Set ``TRACK_EN`` again only after ``SHADOW_FULL`` reads 0.
 
 With no traffic the loaded factors wait in the shadow. After a core reset the
@@ -742,10 +747,10 @@ without a copy, clears the slot, returns Q, R and the order in all copies,
 The fabric learns of a core reset through the reset flag, which the core holds
 until the fabric has acknowledged it, and ``HSTATUS.CORE_RESET`` is set. While
 the fabric sees the flag, every core-register access gets ERROR. This includes
-an access whose address phase falls in the first ``hclk`` cycle after
-``rst_n`` rises. ``HSTATUS.CORE_READY`` reads 1 no later than 16 ``hclk``
-cycles after ``rst_n`` rises, and core-register accesses work normally from
-then on. ``ID`` and ``HSTATUS`` answer throughout.
+an access whose address phase is sampled at the first or the second ``hclk``
+edge after ``rst_n`` rises. ``HSTATUS.CORE_READY`` reads 1 no later than 16
+``hclk`` cycles after ``rst_n`` rises, and core-register accesses work normally
+from then on. ``ID`` and ``HSTATUS`` answer throughout.
 
 An access that is waiting when a core reset begins gets ERROR, or OKAY if its
 answer reached the fabric first. It may have been performed before the reset
@@ -755,8 +760,9 @@ performed and still get ERROR.
 
 **Fabric reset.** ``hresetn`` is sampled at ``hclk`` edges. While it is low
 the slave takes no transfer, ``hreadyout`` is high and ``hresp`` is low. A
-transfer may start in the first cycle after it rises, and ``ID`` and
-``HSTATUS`` answer it with no wait state. A core-register access there waits at
+transfer may start with its address phase sampled at the first ``hclk`` edge
+that samples ``hresetn`` high, and ``ID`` and ``HSTATUS`` answer it with no
+wait state. A core-register access there waits at
 least five cycles before the slave raises its request. ``HSTATUS.CORE_RESET``
 resets to 0, and it is set again at once if the core's flag is still up, so it
 reads 1 after power-up.
@@ -817,9 +823,14 @@ Requests that meet
      - Vectors accepted after the write use the new phase, so the codeword
        around the change has between 1 and 127 vectors. Verdicts are judged
        with the new phase, and a verdict for a codeword framed with the old one
-       may pick a wrong candidate. Software changes ``CW_PHASE`` with
-       ``TRACK_EN`` = 0 and enables tracking again once 952 vectors have
-       passed the last codeword framed the old way.
+       may pick a wrong candidate. ``CW_PHASE`` may change only while
+       ``TRACK_EN`` is 0 or in the write that clears it, and tracking is
+       enabled again once 952 vectors have passed the last codeword framed the
+       old way. The tracker's runs around a change made with tracking on are
+       undefined. The verdict rules, the slot's codeword number and the
+       boundary table read ``CW_PHASE`` at different edges, so a run from a
+       verdict near such a write can take its candidate with one phase and its
+       step limit with the other.
    * - ``TRACK_INDEX`` changed with a candidate waiting
      - The waiting candidate keeps its entry, and later verdicts use the new
        index.

@@ -519,9 +519,9 @@ edge b+1, which waits for the next boundary. Every copy counted in the entry is
 therefore in the factors that detected the codeword. When the slot takes an
 accept, it keeps the codeword number of the verdict's tag. At the start edge n
 is the running count less the table entry of that codeword, modulo 32. The
-engine is idle and no copy is pending at that edge, so n is exactly the number
-of updates that the working copy holds and the candidate's factors did not,
-whether they have been swapped in, still wait in the shadow or shared one
+start rule below makes n exactly the number of updates that the working copy
+holds and the candidate's factors did not, whether they have been swapped in,
+still wait in the shadow or shared one
 swap. A candidate is at most 1,015 vectors old when accepted, so its entry has
 not been overwritten by the time its run starts. A core reset clears the count
 and the table.
@@ -529,8 +529,8 @@ and the table.
 For example, with boundaries every 256 edges and each verdict at 200 edges
 after a boundary, a run's result misses the boundary after its verdict and
 still waits in the shadow when the next run starts. A candidate whose codeword
-began four boundaries before the start of its run then has five updates in
-flight, four swapped in and one waiting, and the run uses at most
+is followed by four more boundaries before its run starts then has five updates
+in flight, four swapped in and one waiting, and the run uses at most
 L(5) = 5461.
 
 At full rate with every codeword passing there is one copy per codeword, so n
@@ -542,9 +542,10 @@ an overshoot of at most 11% (Known limitations).
 
 The slot holds one waiting candidate, and its data arrive at edge v+4 after
 the verdict. A run starts at the first edge s of at least v+5 at which the
-candidate has arrived (at s-1 or before), the engine is idle (the previous
-copy happened at s-1 or before) and ``TRACK_EN`` is 1. The slot frees at s. The
-run puts its result in the working copy with a copy pending from edge s+T, and
+candidate has arrived (at s-1 or before), the engine is idle and no copy is
+pending (the previous copy happened at s-1 or before), and ``TRACK_EN`` is 1.
+The slot frees at s. The run puts its result in the working copy with a copy
+pending from edge s+T, and
 the copy happens at the first edge c of at least s+T+1 with ``COPY_ALLOWED``.
 The engine is idle after c, and ``CNT_APPLIED`` counts the copy. T + 5 is at
 most 100.
@@ -626,9 +627,10 @@ clears every core register.
 
 ``hresetn`` is used directly as the fabric's synchronous reset, because
 AHB-Lite systems release it synchronously to ``hclk``, and it is timed like the
-other AHB inputs. A master may start a transfer in the first cycle after it
-rises. The acknowledge synchronizer and the held address, data and direction
-registers are not reset, and after ``hresetn`` rises the slave waits five
+other AHB inputs. A master may start a transfer with its address phase sampled
+at the first ``hclk`` edge that samples ``hresetn`` high. The acknowledge
+synchronizer and the held address, data and direction registers are not reset,
+and after ``hresetn`` rises the slave waits five
 ``hclk`` cycles and for the acknowledge low before it raises a request. A core
 access cut short by the reset is then performed once with its original address
 and data, or not at all, and is never corrupted.
@@ -705,13 +707,14 @@ The three wide interfaces sit on the north edge on M5, in the order of the
 receive channel from west to east: ``eq_data[63]`` to ``eq_data[0]``,
 ``eq_valid``, ``dec_data[31]`` to ``dec_data[0]``, ``dec_valid``,
 ``dec_tag[11]`` to ``dec_tag[0]``, ``vd_tag[11]`` to ``vd_tag[0]``,
-``vd_pass``, ``vd_valid``. That is 124 pins, one per 1.5 um. The equalizer and
-the demapper abut this edge in the same order. The west edge carries on M4,
+``vd_pass``, ``vd_valid``. That is 124 pins, one every 1.968 or 2.016 um. The
+equalizer and the demapper abut this edge in the same order. The west edge
+carries on M4,
 from north to south, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
 ``hwdata``, ``hready``, ``hrdata``, ``hreadyout``, ``hresp``, ``clk``,
 ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``scan_in``, ``scan_out``, each
-bus MSB first. That is 125 pins, one per 0.9 um. The supply pins are the M9
-straps.
+bus MSB first. That is 125 pins, one every 1.200 or 1.248 um. The supply pins
+are the M9 straps.
 
 .. list-table:: Unit placement
    :header-rows: 1
@@ -830,7 +833,7 @@ for double width there, but ASAP7's width tables on M4 to M7 allow only the
 minimum width and then five times it, and double-width trunk wires left Rect
 Only markers after detailed routing, so the trunk keeps the minimum width.
 After the tree, delay buffers bring the registers behind each clock gate and
-on each ungated leaf net within 8 ps of the 90th percentile of the register
+on each ungated leaf net within 12 ps of the 90th percentile of the register
 arrivals at SS (``flow/clock_balance.tcl``).
 Flops and clock buffers are LVT. SLVT serves critical paths and stays at most
 35% of the cells, and RVT serves recovery.

@@ -398,8 +398,9 @@ The history registers its judgment of a verdict sampled at edge v one edge
 later, so the tracker samples ``hist_cand_accept`` at edge v+2 and marks the
 slot occupied there. The candidate follows with ``hist_cand_valid`` sampled at
 edge v+5. A run starts at the first edge s >= v+5 at which the candidate is in
-hand, the engine is idle and ``TRACK_EN`` is 1, which is the edge the block
-model uses. When s = v+5 the decisions come straight from ``hist_cand_d`` and
+hand, the engine is idle, no copy is pending and ``TRACK_EN`` is 1, which is
+the edge the block model uses. When s = v+5 the decisions come straight from
+``hist_cand_d`` and
 y is written into the slot at the same edge, so the engine reads y from the
 slot from the first run cycle on. The slot frees at s.
 
