@@ -82,7 +82,9 @@
       "+test=core_reset +seed=6",
       "+test=fabric_reset +seed=7",
       "+test=saturation +seed=8",
-      "+test=order +seed=9"
+      "+test=order +seed=9",
+      "+test=hstatus +seed=10",
+      "+test=swap_lock +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -88,7 +88,7 @@ testbench.
      - Factor writes reach the working copy only, and get ERROR while
        tracking is enabled, a run or copy is pending, the slot is occupied or
        a swap lock holds. ``STATUS.BUSY`` shows it.
-     - registers and swap, expecting ERROR and unchanged decisions
+     - registers, swap and swap_lock, expecting ERROR and unchanged decisions
    * - R9
      - If trial synthesis chose 4 multipliers, the workload's interval of 4
        would fail a fixed goal of 2, although the requirements accept it.

@@ -6,9 +6,10 @@ bench's initial reset) and [87:0] the payload. A vector carries eq_data in
 [63:0], a verdict vd_tag in [11:0] and vd_pass in [12]. A register access has
 the data in [31:0] and the byte address in [43:32], and flags in [48] (ERROR
 expected), [49] (read data not checked), [50] (OKAY or ERROR, where the access
-races a reset), [51] with [54:52] (an hsize other than a word) and [55] (a SEQ
-beat of a burst). A reset carries its length, in clk edges for the core and
-hclk cycles for the fabric.
+races a reset), [51] with [54:52] (an hsize other than a word), [55] (a SEQ
+beat of a burst) and [56] (a read that may return any of the four bytes in
+[31:0], where the register changes within the handshake's spread). A reset
+carries its length, in clk edges for the core and hclk cycles for the fabric.
 
 expect.hex holds one 112-bit word per output vector: [111:80] the edge that
 accepted it, [79:48] the edge at which dec_valid is sampled high, [43:32]
@@ -53,6 +54,7 @@ class Event:
     race: bool = False       # OKAY or ERROR accepted, the outcome races a reset
     hsize: int = HSIZE_WORD  # hsize other than a word is carried in payload[54:51]
     burst: bool = False      # a SEQ beat whose address phase overlaps the data phase before it
+    choices: tuple = ()      # 8-bit values that a read may return, at most four
     length: int = 0          # reset length, clk edges or hclk cycles
 
     def payload(self):
@@ -61,11 +63,15 @@ class Event:
         if self.kind == VERDICT:
             return (self.tag & 0xFFF) | int(self.passed) << 12
         if self.kind in (WRITE, READ):
-            value = (self.data & 0xFFFFFFFF) | (self.address & 0xFFF) << 32
+            data = self.data
+            if self.choices:
+                padded = (tuple(self.choices) * 4)[:4]
+                data = sum((choice & 0xFF) << 8 * lane for lane, choice in enumerate(padded))
+            value = (data & 0xFFFFFFFF) | (self.address & 0xFFF) << 32
             value |= int(self.expect_error) << 48 | int(self.unchecked) << 49 | int(self.race) << 50
             if self.hsize != HSIZE_WORD:
                 value |= 1 << 51 | (self.hsize & 7) << 52
-            return value | int(self.burst) << 55
+            return value | int(self.burst) << 55 | int(bool(self.choices)) << 56
         if self.kind in (CORE_RESET, FABRIC_RESET):
             return self.length
         return 0
@@ -96,6 +102,8 @@ def decode_event(line):
         if payload >> 51 & 1:
             event.hsize = payload >> 52 & 7
         event.burst = bool(payload >> 55 & 1)
+        if payload >> 56 & 1:
+            event.choices = tuple(sorted({event.data >> 8 * lane & 0xFF for lane in range(4)}))
     elif kind == CORE_RESET:
         event.length = payload & 0xFFFF
     elif kind == FABRIC_RESET:

@@ -55,7 +55,11 @@ def compare(folder, run, num_cmul):
         if not event.race and event.expect_error != response.error:
             problems.append(f"{where} expects {'ERROR' if event.expect_error else 'OKAY'}, the model disagrees")
         checked = event.kind == cf.READ and not event.unchecked and not (event.race and event.expect_error)
-        if checked and not response.error and event.data != response.data:
+        if checked and not response.error and event.choices:
+            if response.data not in event.choices:
+                choices = ", ".join(f"0x{choice:02x}" for choice in event.choices)
+                problems.append(f"{where} expects one of {choices}, the model reads 0x{response.data:08x}")
+        elif checked and not response.error and event.data != response.data:
             problems.append(f"{where} expects 0x{event.data:08x}, the model reads 0x{response.data:08x}")
     return problems
 

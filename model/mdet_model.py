@@ -349,16 +349,18 @@ class Core:
     def copy_allowed(self, edge):
         return not self.swap_lock(edge)
 
+    # An access is judged on the state after its own edge, so it shows the lock that a copy at
+    # the next edge meets, from the swapping vector's edge on.
     def busy(self, edge):
         return (self.track_en or self.run is not None or self.slot is not None or self.copy_pending
-                or self.swap_lock(edge))
+                or self.swap_lock(edge + 1))
 
     def status(self, edge):
         bits = [
             self.busy(edge),
             self.run is not None,
             self.shadow_full,
-            self.swap_lock(edge),
+            self.swap_lock(edge + 1),
             self.slot is not None,
             self.recorded < WARMUP_VECTORS,
             self.guard,
@@ -628,14 +630,16 @@ class Mdet:
         return "normal"
 
     def hstatus(self, cycle, resets, clears):
-        """HSTATUS as read at an event cycle, or None while a bit may be changing."""
+        """HSTATUS as read at an event cycle, or None while a bit may be changing.
+
+        `clears` holds the W1C writes and fabric resets ahead of the read in the file. The bench
+        issues them first and AHB-Lite completes transfers in order, so the read sees them all,
+        even a write at its own cycle whose data phase its address phase overlaps."""
         windows = [(first + FLAG_SEEN_AFTER_E1, release + RESET_PIPELINE + FLAG_CLEAR_AFTER_E2)
                    for first, release in [INITIAL_RESET] + resets]
         edges = [point for window in windows for point in window]
-        last_clear = max((clear for clear in clears if clear <= cycle), default=None)
+        last_clear = max((min(clear, cycle) for clear in clears), default=None)
         if any(abs(cycle - point) <= FLAG_UNCERTAIN for point in edges):
-            return None
-        if any(0 < clear - cycle <= FLAG_UNCERTAIN for clear in clears):
             return None
         if last_clear is not None and any(abs(last_clear - point) <= FLAG_UNCERTAIN for point in edges):
             return None
@@ -657,7 +661,7 @@ class Mdet:
         verdicts = {}
         arrivals = {}
         responses = [None] * len(events)
-        clears = list(fabric_resets)
+        clears = []
 
         for index, event in enumerate(events):
             if event.kind == cf.VECTOR:
@@ -668,6 +672,8 @@ class Mdet:
                 verdicts[event.cycle] = event
             elif event.kind in (cf.WRITE, cf.READ):
                 responses[index] = self.plan_access(index, event, resets, fabric_resets, clears, arrivals)
+            elif event.kind == cf.FABRIC_RESET:
+                clears.append(event.cycle)
 
         trace = Trace()
         core = Core(trace, self.num_cmul)
@@ -706,7 +712,7 @@ class Mdet:
                 if event.data & 1:
                     clears.append(event.cycle + 3)
                 return Response(False, 0, race=race)
-            value = self.hstatus(event.cycle, resets, sorted(clears))
+            value = self.hstatus(event.cycle, resets, clears)
             if value is None:
                 return Response(False, 0, race=race, unchecked=True)
             return Response(False, value, race=race)

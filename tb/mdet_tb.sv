@@ -726,12 +726,23 @@ module mdet_tb #(
     finish_run();
   end
 
+  // A read marked by payload[56] may return any of the four bytes of payload[31:0]
+  function automatic bit one_of(logic [31:0] value, logic [31:0] choices);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (value === {24'd0, choices[8 * lane +: 8]}) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Ends the transfer in its data phase and checks the response
   task automatic complete_access(bit error_response);
     logic [87:0] payload;
     bit is_read;
     bit expect_error;
     bit either;
+    bit checked;
     string name;
     string response;
     string expectation;
@@ -743,12 +754,21 @@ module mdet_tb #(
                      bus_event + 1, event_cycle(bus_event));
     response = error_response ? "ERROR" : "OKAY";
     expectation = expect_error ? "ERROR" : "OKAY";
+    checked = is_read && !error_response && !payload[49] && !(either && expect_error);
     if (!either && error_response != expect_error) begin
       fail($sformatf("%s: %s response, expected %s", name, response, expectation));
-    end else if (is_read && !error_response && !payload[49] && !(either && expect_error)
-                 && sampled_rdata !== payload[31:0]) begin
+    end else if (checked && payload[56] && !one_of(sampled_rdata, payload[31:0])) begin
+      fail($sformatf("%s: read 0x%08h, expected one of the bytes of 0x%08h", name, sampled_rdata, payload[31:0]));
+    end else if (checked && !payload[56] && sampled_rdata !== payload[31:0]) begin
       fail($sformatf("%s: read 0x%08h, expected 0x%08h", name, sampled_rdata, payload[31:0]));
     end
+
+    // CORE_READY 0 comes with CORE_RESET 1 in every HSTATUS read, checked or not
+    if (is_read && !error_response && payload[43:32] == 12'h004
+        && (sampled_rdata[31:2] !== 30'd0 || sampled_rdata[1:0] === 2'b00)) begin
+      fail($sformatf("%s: HSTATUS reads 0x%08h", name, sampled_rdata));
+    end
+
     if (verbose) begin
       $display("mdet_tb: %s %s after %0d wait states, data 0x%08h", name, response, bus_waits,
                is_read ? sampled_rdata : payload[31:0]);

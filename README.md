@@ -101,7 +101,7 @@ signoff/mdet.toml --record` on a checkout of b7df21e, whose flow is that of
 | Detailed routing | no marker | 0 router markers; DRC (no rule beyond a stock block's) and LVS pass | route-5 |
 
 What is closed: the specification with the four-multiplier schedule, the
-bit-exact model, the RTL, the ten-run testbench with mutants and coverage,
+bit-exact model, the RTL, the twelve-run testbench with mutants and coverage,
 the constraints of both modes, the flow from synthesis to GDS with its
 floorplan, grid, scan chains, clock trees, ECO, threshold swaps and clock
 slew repair, the latency and fanout report, and the hand-off views with
