@@ -1340,7 +1340,8 @@ def hstatus(num_cmul=model.NUM_CMUL):
 
 def swap_lock(num_cmul=model.NUM_CMUL):
     """STATUS reads and factor writes across a swap whose copy comes from a run at the edge b that
-    accepts the boundary vector, then STATUS reads across swaps of a loaded shadow.
+    accepts the boundary vector, STATUS reads across swaps of a loaded shadow, and a copy held by
+    the lock until n+21 and swapped by a boundary vector at that edge but not at n+20.
 
     TRACK_EN is cleared during each run, so BUSY falls once the copy and the swap lock are over.
     The state after b shows BUSY, SHADOW_FULL and SWAP_LOCK, and a factor write judged on it gets
@@ -1399,8 +1400,29 @@ def swap_lock(num_cmul=model.NUM_CMUL):
         case.write(edge - 200, LOAD, 1, expect="okay")
         read_across(edge, load % 7 - 3)
 
+    # The lock's last edge. A run that ends inside the lock of the swap at n copies at n+21, and
+    # CW_PHASE moved on by one makes the vector after a gap of 21 or 20 edges the next boundary,
+    # which swaps that copy in only at n+21.
+    cycle = case.edges[-1] + case.interval
+    case.gap_swaps = []
+    for gap in (21, 20):
+        boundary = case.count() + 192 + (phase - case.count()) % 64
+        cycle = case.traffic(cycle, boundary - case.count(), channel.vector)
+        edge = cycle
+        case.write(edge - 300, CTRL, ctrl_word(True, 63, phase), expect="okay")
+        case.verdict(edge - 200, boundary - 192 + rng.randrange(64), True, "accepted")
+        case.verdict(edge - 90, boundary - 128 + rng.randrange(64), True, "accepted")
+        assert case.vector(edge, channel.vector()) == boundary
+        phase += 1
+        case.write(edge + 10 - model.ACCESS_DELAY, CTRL, ctrl_word(True, 63, phase), expect="okay")
+        assert case.vector(edge + gap, channel.vector()) == boundary + 1
+        cycle = case.traffic(edge + gap + case.interval, 80, channel.vector)
+        case.read(edge + 150, STATUS)
+        case.write(edge + 198, CTRL, ctrl_word(False, 63, phase), expect="okay")
+        case.gap_swaps.append((edge, gap))
+
     cycle = case.read(case.last_edge + SETTLE, STATUS, expect=LOAD_GUARD)
-    cycle = read_counters(case, cycle, expect={"applied": trials, "dropped": 0, "late": 0, "early": 0})
+    cycle = read_counters(case, cycle, expect={"applied": trials + 4, "dropped": 0, "late": 0, "early": 0})
     case.build(cycle + 150)
 
     trace = case.result.trace
@@ -1409,6 +1431,9 @@ def swap_lock(num_cmul=model.NUM_CMUL):
     for edge in case.lock_edges[:trials]:
         assert edge in copies and edge in swaps, f"swap_lock: the copy of the run before {edge} misses it"
     assert all(edge in swaps for edge in case.lock_edges[trials:]), "swap_lock: a loaded shadow does not swap"
+    for edge, gap in case.gap_swaps:
+        assert edge in swaps and (edge + model.LOCK_EDGES + 1, False) in trace.copies
+        assert (edge + gap in swaps) == (gap == model.LOCK_EDGES + 1), f"swap_lock: swap after the gap of {gap}"
     loads_from = case.lock_edges[trials] - 200
     seen = {choice for event in case.stimulus if event.cycle < loads_from for choice in event.choices}
     assert BUSY | SHADOW_FULL | SWAP_LOCK in seen, "swap_lock: no read aims at the state after the swap"
