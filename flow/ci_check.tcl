@@ -12,49 +12,13 @@ foreach line [split $sdc_log \n] {
   if {[regexp {WARNING|ERROR} $line]} { lappend failures "sdc: $line" }
 }
 
-# Unconstrained endpoints and other gaps in the constraints. In shift mode
-# OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so
-# the registers behind the gates are left untimed there. sign-off times them,
-# and they are not counted here.
-proc driver_of {net} {
-  if {$net eq "NULL"} { return "NULL" }
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} { return [$term getInst] }
-  }
-  return "NULL"
-}
-proc source_of {inst} {
-  for {set depth 0} {$depth < 8 && $inst ne "NULL"} {incr depth} {
-    set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] && ![string match INV* $master]} { return $inst }
-    set inst [driver_of [[$inst findITerm A] getNet]]
-  }
-  return "NULL"
-}
-proc gated {inst} {
-  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} { return 0 }
-  set gate [driver_of [[$inst findITerm CLK] getNet]]
-  return [expr {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]}]
-}
-proc behind_clock_gate {name} {
-  set port [[ord::get_db_block] findBTerm $name]
-  if {$port ne "NULL"} { return [gated [source_of [driver_of [$port getNet]]]] }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
-  set pin [$inst findITerm [lindex [split $name /] end]]
-  return [expr {[gated $inst] || [gated [source_of [driver_of [$pin getNet]]]]}]
-}
+# Unconstrained endpoints and other gaps in the constraints
 tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
-set untimed 0
 foreach line [split $setup_log \n] {
   set text [string trim $line]
   if {$text eq "" || [string match "Warning: There*" $text]} continue
-  if {$mode eq "shift" && [behind_clock_gate $text]} {
-    incr untimed
-    continue
-  }
   lappend failures "check_setup: $text"
 }
-if {$untimed} { puts "ci_check $mode: $untimed endpoints behind clock gates left to sign-off" }
 
 # Macros inside the core, on the grid, upright or mirrored, and apart
 set block [ord::get_db_block]
