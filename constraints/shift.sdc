@@ -80,7 +80,10 @@ set_false_path -hold -from [get_clocks hclk] -to $fabric_to_core
 # Core to fabric. The first stages of the acknowledge and reset-flag
 # synchronizers sample clk data at any time. The read data and error are
 # held while the acknowledge is high and taken only once the fabric has seen
-# it. Each path is bounded to one clk period and has no hold check.
+# it. Each path is bounded to one clk period and has no hold check. The
+# exceptions start at the core's registers, not at the clock, so that
+# scan_en, an input timed against clk, keeps its checks at these flops' SE
+# pins.
 set core_to_fabric [get_cells {
   u_regbank_fabric.u_ack_sync.first_stage_reg
   u_regbank_fabric.u_flag_sync.first_stage_reg
@@ -89,5 +92,6 @@ set core_to_fabric [get_cells {
   u_regbank_fabric.hreadyout_reg
   u_regbank_fabric.state*_reg
 }]
-set_max_delay -ignore_clock_latency 4000 -from [get_clocks clk] -to $core_to_fabric
-set_false_path -hold -from [get_clocks clk] -to $core_to_fabric
+set core_registers [all_registers -clock clk]
+set_max_delay -ignore_clock_latency 4000 -from $core_registers -to $core_to_fabric
+set_false_path -hold -from $core_registers -to $core_to_fabric
