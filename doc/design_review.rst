@@ -292,12 +292,13 @@ the faults below. Each was fixed at its cause before the next build.
        the clock slew stage's extra leaf buffer later cost -4.8 ps, with no
        hold repair after either.
      - serious
-     - The clock ECO stage, the last to change the netlist, repairs hold to
-       8 ps at both corners after its leaf split, on the extraction of the
-       rerouted design, and reroutes the new buffers' nets with the split
-       clock nets; if that partial reroute stops, every signal net is
-       routed again.
-     - ``runs/route-8.rst``
+     - The clock ECO stage, the last to change the netlist, runs in passes
+       of their own: the leaf split and its reroute, then hold repair to
+       8 ps at both corners on that result's own extraction with a reroute
+       of the new buffers' nets, then the same in the shift mode. If a
+       partial reroute stops, every signal net is routed again.
+     - ``runs/route-8.rst`` (one pass, and the hold pass rerun on its
+       database), route-9
 
 Review of the changed specification
 -----------------------------------
@@ -436,3 +437,60 @@ run of the new RTL was recorded. None changed the RTL.
      - Open. The table is ``RSQRT_TABLE`` of the model, and the reload
        interval belongs to system software.
      - rsqrt unit bench, every mantissa
+
+Findings on the fourth freeze
+-----------------------------
+
+The faults below were found in the RTL and constraints of the fourth freeze
+(commit a915b68), each with a case worked against *Interface* and the
+constraints. Each was fixed at its cause, and the RTL was frozen again at
+commit cfdd3e6 (the fifth freeze).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - ``HSTATUS`` read back to back through a core reset returns 0x0
+       (``CORE_READY`` 0 with ``CORE_RESET`` 0) at the first ``hclk`` edge
+       at which the fabric sees the flag, and the first read after a
+       fabric reset inside a core reset does the same. The read took
+       ``CORE_RESET`` from its register, one cycle behind the flag and
+       cleared by ``hresetn``.
+     - minor
+     - The read returns the value that ``CORE_RESET`` takes at the read's
+       own address phase.
+     - hstatus
+   * - F2
+     - A read of ``HSTATUS`` in the data phase of a W1C to it returns the
+       value from before the write.
+     - minor
+     - Same fix as F1, which includes the write in that value.
+     - hstatus
+   * - F3
+     - A ``STATUS`` read or a factor write sampled at the edge after a
+       swapping vector is accepted sees ``BUSY`` and ``SWAP_LOCK`` at 0,
+       and the write is performed. The lock register rose one edge after
+       the swap decision, which already refused copies there. The model
+       had the same fault.
+     - minor
+     - ``BUSY`` and ``SWAP_LOCK`` come from the copy refusal (the swap
+       decision or the lock register), in the RTL and in the model.
+     - swap_lock
+   * - F4
+     - In ``shift`` the case analysis held ``scan_en`` at 1, so no path
+       from the port to about 11,600 SE pins and the clock gates' test
+       enables was timed in any mode, and its 1.0 ns budget had no
+       endpoint. The crossing exceptions from ``clk`` also took in
+       ``scan_en`` at 39 fabric flops.
+     - minor
+     - ``shift`` has no case analysis, its core-to-fabric exceptions start
+       at the core's registers, every electrical repair in the flow
+       releases ``scan_en``, and the clock ECO stage repairs hold in
+       ``shift`` and reports the tree's insertion delay.
+     - route-9, sign-off timing in ``shift``

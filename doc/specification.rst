@@ -16,9 +16,10 @@ codeword boundary.
 The block is one flat ASAP7 macro (level and top module ``mdet``) at
 1.125 GHz, with four ``fakeram_256x128`` SRAMs. The plan estimated 50,000
 standard cells. The planned size is corrected to the measured one, about
-102,000 cells (102,057 at the freeze of commit a915b68, 101,512 at that of
-011a2d8 and 102,707 at that of 1109eaa), and the cause is the tracker, which
-takes 53,601 of them against a budget of about 15,000. Three
+102,000 cells (102,447 at the freeze of commit cfdd3e6, 102,057 at that of
+a915b68, 101,512 at that of 011a2d8 and 102,707 at that of 1109eaa), and the
+cause is the tracker, which takes 53,866 of them at cfdd3e6 against a budget
+of about 15,000. Three
 tracker designs were tried and none came near that budget (runs place-1,
 place-2 and place-3: the first tracker, lanes on two-stage multipliers, and
 registered lane results with a 94-cycle run).
@@ -864,12 +865,14 @@ de792f3 (route-4) from inputs that have not changed since. Release 1.0 does
 not have the norm step on Q's column 0, so the tracking loop's drift of Q is
 open in it, and so is the cell count.
 
-RTL freeze is declared again at commit a915b68, the fourth freeze. Its one
-change is the norm step on Q's column 0, for the reason that
-``scripts/tracking_loop.py`` failed on the drift of Q (design review S2).
-The outline stays as fixed at the second freeze, and the netlist of route-6
-(102,057 cells) fills it to 53.7% at the floorplan. Route-6 builds a915b68
-from an empty folder. The third freeze, commit 011a2d8, is the RTL of runs
+RTL freeze is declared again at commit cfdd3e6, the fifth freeze. Its
+changes are the ``HSTATUS`` read value and ``BUSY`` and ``SWAP_LOCK`` at the
+first edge of a swap lock (design review F1 to F3). The outline stays as
+fixed at the second freeze, and the netlist of route-9 (102,447 cells) fills
+it to 53.8% at the floorplan. Route-9 builds cfdd3e6 from an empty folder.
+The fourth freeze, commit a915b68, added the norm step on Q's column 0, for
+the reason that ``scripts/tracking_loop.py`` failed on the drift of Q
+(design review S2), and is the RTL of runs route-6 to route-8. The third freeze, commit 011a2d8, is the RTL of runs
 route-3 to route-5 and of release 1.0. The first freeze (commit 50e1371, the RTL of place-6 to route-1) held
 the block at eight multipliers, and the second (commit 1109eaa, route-2) had
 the four multipliers. Each change since names its reason in its commit
