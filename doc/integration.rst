@@ -147,6 +147,14 @@ constraints.
 budget of its own. In the functional mode the scan ports are bounded to one
 core period and carry no data.
 
+``scan_en`` is timed in the shift mode against ``clk``, from the port to the
+SE pin of each of the 11,768 scan flops and clock gates, through a buffer
+tree that the flow repairs like any other net. On route-9's
+clock tree database with placement parasitics, the delay from the port is
+71 to 351 ps at FF and 140 to 738 ps at SS, with 2,081 ps of setup slack
+and 29 ps of hold slack. The clock ECO stage writes the figures of the final
+database to ``build/mdet/eco_clock/scan_enable.txt``.
+
 Because the budgets count from the registers, the parent must deliver the
 block's ``clk`` early by the block's own insertion delay, so that the block's
 registers and those of the equalizer and the demapper see the same edge. Any

@@ -1,0 +1,74 @@
+route-9: the fifth freeze, with scan_en timed in shift
+======================================================
+
+Route-9 builds RTL cfdd3e6 (the fifth freeze: the ``HSTATUS`` read value and
+``BUSY`` at the first edge of a swap lock) from an empty folder on a new
+machine, 7 threads. make started at commit 20736d1, whose flow releases
+``scan_en`` from its case analysis for every electrical repair (placement,
+global route and ECO). Each later stage takes the content of its inputs when
+make reaches it, so the clock ECO stage is that of 072fb68 and the commits
+after it: three passes (leaf split, hold in ``func``, hold in ``shift`` with
+the scan enable report), on constraints whose ``shift`` mode times
+``scan_en`` (64527b0 for the crossing exceptions).
+
+Synthesis counts 102,447 cells (tracker 53,866), 390 more than a915b68 for
+a change of a few gates; the count moves with the synthesis tool's choices.
+The netlist fills the fixed outline to 53.8% at the floorplan.
+
+Stages up to global routing
+---------------------------
+
+.. code-block:: text
+
+   times.txt            synth 380 s, floorplan 116, global_place 846, place 290,
+                        cts 1436, global_route 769
+   place/summary.txt    design area 20857 um^2 55%, wns -13.7 ps (placement estimate)
+   cts                  leaf split by location: 2 leaves (clknet_4_14__leaf_clk_regs,
+                        10 sinks, 7 moved, groups 50.5 um apart; one gated leaf of
+                        u_y_upper_record, 9 sinks, 2 moved)
+                        balance: 11,528 registers, 377.6 to 501.2 ps, target 465.4 ps
+   cts/repaired_summary slow max -3.7 (tns -29.0), slow min +15.6,
+                        fast max +254.8, fast min +2.2
+   global_route         overflow_gcells 0, antenna 0, ready 1, 58% utilization;
+                        slow max -6.4 (tns -60.1), slow min +14.7,
+                        fast max +248.3, fast min -8.0 (tns -66.1)
+   SS setup  -6.4 u_tracker.engine.rho[1]_reg -> u_tracker.engine.lane_a.m_rank_re[17]_reg
+   FF hold   -8.0 u_record.u_y_lower_record.g_hop[3].u_reg.q[1]_reg -> u_history.write_data[105]_reg
+
+The global route reads setup 19 ps better than route-8's (-25.4 ps), on a
+new netlist and placement. The worst path is a tracker lane path, not a
+launch from a delayed gated branch as in route-6 to route-8, and the tree
+step split two stretched leaves, where it split none in route-7 and route-8.
+Which of these changes moved the figure was not examined. The congestion map (below) shows the
+known hot area over the tracker, west of the SRAMs, with no overflow.
+
+.. image:: img/route-9-place.png
+   :width: 400
+
+.. image:: img/route-9-congestion.png
+   :width: 400
+
+The scan enable tree in shift
+-----------------------------
+
+Before the run reached the clock ECO, the stage's shift pass ran as a check
+on a copy of route-9's clock tree database, with parasitics estimated from
+placement in place of the SPEF that the stage reads, and with routing left
+out. The copy is not committed. It shows that the pass runs and what it
+reports:
+
+.. code-block:: text
+
+   eco_clock/scan_enable.txt (shift, placement estimate)
+   slow hold  endpoints 11768 insertion_ps 140.0 to 621.7 worst_slack_ps 69.0
+   slow setup endpoints 11768 insertion_ps 160.7 to 738.3 worst_slack_ps 2080.7
+   fast hold  endpoints 11768 insertion_ps 71.2 to 351.1 worst_slack_ps 29.2
+   fast setup endpoints 11768 insertion_ps 81.7 to 428.0 worst_slack_ps 2453.6
+   summary_shift.txt: before worst_setup_ps 2080.7 worst_hold_ps 2.2
+                      hold before_ps 2.2 margin_ps 8.0 buffers 48 after_ps 8.0
+
+The shift mode's worst hold (2.2 ps) is the ``func`` mode's, on scan inputs,
+which the hold pass before it repairs in the flow. Every one of the 11,768
+scan enable endpoints has both checks; with the core-to-fabric exceptions
+starting at the clock, 39 of them had no hold check (placed database, 11,729
+hold endpoints).
