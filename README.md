@@ -31,29 +31,34 @@ the same database. One of the project's own checks fails there:
 `tracking_loop`, the drift of Q.
 
 **The RTL on main is newer than the release and is not signed off yet.**
-RTL freeze was declared again at commit a915b68 (the fourth freeze), whose
-one change is a norm step on Q's column 0 in every tracker run, made because
-`scripts/tracking_loop.py` failed on the drift of Q. With it the script
-passes (5.4e-4 after 100,000 runs on the model, against 3.9e-3), the
-tracker's unit testbench holds the RTL bit-exact to the model, and
-`signoff run --only lock,design,bench,coverage,mutants` passes. Route-6 built a915b68 from
-an empty folder (runs/route-6.rst). Its global route left setup at -25.4 ps
-at SS, from 64 ps of clock skew against a path launched from a small gated
-branch that balancing had delayed, so a useful-skew step joined the ECO
-(commit 0f0caed, `flow/eco_skew.tcl`). Route-6 routed with 0 markers, and
-after the ECO's full reroute its extraction read SS setup -2.7 ps and FF
-hold -1.0 ps (one scan input): the reroute moves every wire after the ECO's
-hold repair. Route-7 added a leaf split by location to the tree step, which
-split nothing on this placement (runs/route-7.rst).
+RTL freeze was declared again at commit cfdd3e6 (the fifth freeze). Its
+changes mend three faults found at the ports (design review F1 to F3): an
+`HSTATUS` read could show `CORE_READY` 0 with `CORE_RESET` 0 as a core reset
+began or right after a fabric reset, a read right behind a W1C of `HSTATUS`
+returned the value from before the write, and `BUSY` and `SWAP_LOCK` read 0
+at the first edge of a swap lock, where a factor write was performed. The
+bench runs `hstatus` and `swap_lock` fail on the RTL before the mend and
+pass on it, and `signoff run --only lock,design,bench,coverage,mutants`
+passes on it. The `shift` constraints no longer hold `scan_en` at 1, so its
+path from the port to every SE pin and clock-gate test enable is timed
+against the 1.0 ns tester budget (F4); the flow repairs that net like any
+other, and the clock ECO stage ends with a pass in the `shift` mode that
+repairs hold there and reports the tree's insertion delay.
 
-Route-8 (runs/route-8.rst) builds a915b68 from an empty folder with the
-clock ECO stage now repairing hold after the last full reroute (commit
-1b6bfce). Its stages through the ECO repeat route-6's figures exactly; the
-threshold swaps took SS setup from -2.7 to +8.1 ps, and FF hold stood at
--1.0 ps when the clock ECO stage began, which found 24 hold endpoints
-under the 8 ps margin and inserted 26 buffers. The stage's partial reroute,
-the final extraction and the sign-off run had not finished when this
-landed, so the RTL on main is not signed off.
+Route-9 (runs/route-9.rst) builds cfdd3e6 from an empty folder with that
+flow. It had reached detailed routing when this landed, with no overflow
+and SS setup -6.4 ps at the global route. Its later stages and its sign-off
+run had not run, so no figure of the fifth freeze after global routing is
+given here.
+
+Route-8 (runs/route-8.rst) built the fourth freeze (a915b68, the norm step
+on Q's column 0) and its `make signoff` gave SIGNOFF FAIL on one check,
+`slack`: hold at FF -4.6 ps on one scan input of 23,843 endpoints in both
+modes. The clock ECO stage had repaired hold before its own reroute and
+extraction, so it missed the wire of its new clock buffer. The stage now
+repairs hold on the extraction of the split design; the same repair run
+once more on route-8's database read FF hold +8.1 ps. That miss stands in
+`signoff/pending` until a sign-off run of main shows it gone.
 
 Route-5 is route-4's build of the third RTL freeze (commit 011a2d8),
 continued at commit 8365e75 with one new stage after the ECO: a clock slew
@@ -94,7 +99,7 @@ signoff/mdet.toml --record` on a checkout of b7df21e, whose flow is that of
 | Loads per decision or factor register | at most 16 | 14 on a decision register, 10 on an active factor register, 14 on the shadow, 10 on the working copy | route-5, `scripts/fanout_report.py` on the final database |
 | SLVT share | at most 35% | 6.9% (8,016 of 115,899 cells), `scripts/slvt_share.py` on the final database | route-5 |
 | Starting utilization | 54% | 54.0% at the derivation, 53.6% with route-4's netlist in the fixed outline | floorplan of route-4 |
-| Cells | about 50,000 planned (corrected to the measured count), ceiling 100,000 | 101,512 synthesized (tracker 53,081; sign-off's count of the netlist 103,396); 102,057 at a915b68 (tracker 53,601) | synthesis of route-4, de792f3; synthesis of route-6, a915b68 |
+| Cells | about 50,000 planned (corrected to the measured count), ceiling 100,000 | 101,512 synthesized (tracker 53,081; sign-off's count of the netlist 103,396); 102,447 at cfdd3e6 (tracker 53,866) | synthesis of route-4, de792f3; synthesis of route-9, cfdd3e6 |
 | Outline | about 1.6:1, long edge north, at most 41,015.3 um2 | die 250.128 x 158.220 um (39,575.3 um2), core 245.808 x 153.900 um | route-5 |
 | Power, workload at 888.9 ps | recorded | 43.9 mW at TT (SRAMs 24.6 mW from their Liberty, an estimate) | route-5 |
 | Static IR drop per rail, fed from the M9 pins | 3% | VDD 1.91%, VSS 1.79% against the TT supply (an estimate) | route-5 |
@@ -106,17 +111,19 @@ the constraints of both modes, the flow from synthesis to GDS with its
 floorplan, grid, scan chains, clock trees, ECO, threshold swaps and clock
 slew repair, the latency and fanout report, and the hand-off views with
 their read-back (runs/views-3.rst). What is open on main is listed in
-`signoff/pending` with its figure. Sign-off does not judge this row, which
-belongs to the project's own targets:
+`signoff/pending` with its figure:
 
-- `cell_count`: 102,057 synthesized cells at a915b68 against the planned
-  50,000, with the tracker (53,601) as the cause.
+- `cell_count`: 102,447 synthesized cells at cfdd3e6 against the planned
+  50,000, with the tracker (53,866) as the cause.
+- `mdet:slack`: route-8's FF hold miss of -4.6 ps at a915b68, with the
+  flow's mend not yet through a sign-off run.
 
 The `tracking_loop` row was removed at a915b68, where the script passes.
 In release 1.0 it still fails (1.32e-1 after 100,000 runs).
 
 Mutants (`signoff run --only lock,design,bench,coverage,mutants` on the RTL
-of a915b68 with the cases of the commit after it): `write_go` stuck at 0 in
+of cfdd3e6 with the cases of af699ea: 30 of 30 drawn mutants caught, and 19
+of 20 control mutants): `write_go` stuck at 0 in
 `rtl/mdet_history.sv` survives the bench and is proved equivalent at the
 history unit's ports by k-induction (`make formal`, `tests/formal/write_go/`).
 It still breaks the specification's rule that an idle SRAM keeps `ce_in` low,
@@ -146,9 +153,10 @@ Known weaknesses, found in these runs:
   in the tree step, but on route-7's placement it split nothing
   (runs/route-7.rst): the leaf that route-6's ECO split is not stretched by
   location, so the clock slew ECO stays. Its hold cost (route-6: FF hold
-  -4.8 ps after its reroute) is now repaired in the same stage before its
-  reroute, with the split's new clock nets timed without wire load; route-8
-  is the first run of it.
+  -4.8 ps after its reroute) is repaired in a pass of its own on the split
+  design's extraction; in route-8 one pass repaired it before the split's
+  reroute, on the split nets without wire, and left FF hold at -4.6 ps.
+  Route-9 on the tree stage split two leaves by location.
 - The useful-skew step (`flow/eco_skew.tcl`) undoes part of the balancing
   on the branches it trims, so the paths they launch lose hold, which the
   ECO's hold repair then buys back with buffers. It judges each removal on
@@ -162,10 +170,11 @@ Known weaknesses, found in these runs:
   100 minutes on this machine) and moves wires after the repair, so the
   threshold swaps after it (`flow/eco_swap.tcl`) must take up what the
   reroute loses. The clock slew stage's partial reroute of four clock nets
-  routed clean, but took 41 minutes. That stage's hold buffers now go
-  through the same partial reroute, where the route-1 trial met DRT-1231;
-  if it stops, the stage routes every signal net again (about 100 more
-  minutes).
+  routed clean, but took 41 minutes. That stage's hold buffers go
+  through the same kind of partial reroute, in each of its passes, where the
+  route-1 trial met DRT-1231; if one stops, the pass routes every signal
+  net again (about 100 more minutes). Route-8's one pass rerouted 53 nets
+  with 0 markers.
 - In route-4 the hold repair after the tree put a buffer on the output of
   the tracker engine's job register, in front of the job decode, where it
   delays every setup path from that register (runs/route-4.rst).
@@ -190,12 +199,13 @@ proof and `signoff run signoff/mdet.toml --only
 lock,design,bench,coverage,mutants`. It took 21.4 minutes on a clean clone of
 cfc9e9e with an empty HOME and 14 cores to itself, 31.5 minutes on
 9911984 and 37 minutes on b7df21e, each pinned to 7 cores while a flow run
-used the others, and 29.4 minutes (1,765 s) on 1b6bfce beside a flow run's
-global placement and placement. The layout half sets the pace: synthesis
+used the others, 29.4 minutes (1,765 s) on 1b6bfce beside a flow run's
+global placement and placement, and 33.9 minutes (2,032 s) on f2db04c beside
+route-9's clock tree and global route. The layout half sets the pace: synthesis
 (497 s), floorplan (133 s) and global placement (895 s) run one after the
 other, and global placement gained nothing from 14 threads, so the aim of
-20 minutes is not met. Coverage stands
-at 97.5% of lines and 94.5% of branches.
+20 minutes is not met. Coverage stands at 97.6% of lines and 95.0% of
+branches (cfdd3e6).
 
 `make signoff` rebuilds every stage from the committed files (about three and
 a half hours on 7 threads on the earlier machine, and about five on this
@@ -217,7 +227,7 @@ the latency and fanout report and the hand-off views. Each verdict goes to
 | `make global_route` | global route, setup repair on its wires, congestion picture |
 | `make route` | detailed routing, antenna check, filler cells |
 | `make eco` | useful skew first (`flow/eco_skew.tcl`: a balance delay buffer above the launch of a setup miss comes out when its branch's captures keep the slack), then slew, capacitance, fanout, setup and hold repair on the extracted routed design, routing again, then threshold swaps on the rerouted extraction where setup still misses |
-| `make eco_clock` | clock pins over 55 ps at TT get a buffer for their far group of sinks, hold under 8 ps at SS or FF gets hold buffers, the touched nets are rerouted (every signal net if that partial reroute stops); the final database `closed.odb` |
+| `make eco_clock` | three passes, each on the extraction of the one before: clock pins over 55 ps at TT get a buffer for their far group of sinks; hold under 8 ps at SS or FF gets hold buffers; the same in the `shift` mode, with the scan enable tree's insertion delay and slack (`eco_clock/scan_enable.txt`). Each pass reroutes the nets it touched (every signal net if that partial reroute stops); the final database `closed.odb` |
 | `make route_report` | extracted timing of the final database and the layout picture |
 | `flow/clock_slew.tcl` | clock pin slew at TT over the repair target (`DB=... SPEF=... OUT=... openroad flow/clock_slew.tcl`) |
 | `make gds` | GDS streamed with KLayout from the platform's layer map |
