@@ -72,3 +72,15 @@ which the hold pass before it repairs in the flow. Every one of the 11,768
 scan enable endpoints has both checks; with the core-to-fabric exceptions
 starting at the clock, 39 of them had no hold check (placed database, 11,729
 hold endpoints).
+
+The synthesized netlist
+-----------------------
+
+``signoff run signoff/mdet.toml --only size,equiv,rtl,structure,crossings,gatesim``
+ran on route-9's ``synth.v`` while the layout was in progress. Every bench
+run, the new ``hstatus`` and ``swap_lock`` among them, passed on the netlist
+from each of the four start states that sign-off draws (gatesim, 12 of 13
+items), and ``size`` passed (104,330 cells in sign-off's count). The checks
+that read the final database (the final netlist's simulation, equivalence,
+rtl, structure and crossings) could not run without it and failed for that
+reason alone, as a check that cannot run must.
