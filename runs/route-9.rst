@@ -48,6 +48,45 @@ known hot area over the tracker, west of the SRAMs, with no overflow.
 .. image:: img/route-9-congestion.png
    :width: 400
 
+Detailed routing and the ECO
+----------------------------
+
+.. code-block:: text
+
+   route 6,919 s        router_violations 0, antenna_violations 0,
+                        design area 21761 um^2 58%
+   eco, useful skew     on the routed extraction: SS setup -30.0 ps from
+                        u_tracker.engine.job_a[0]_reg; 6 balance delay buffers
+                        removed above tracker engine launches
+                        (each capture keeping 50.7 to 148.0 ps), SS setup +3.8 ps
+   eco, before repair   SS setup +3.8, SS hold -19.4, FF setup +267.1,
+                        FF hold -18.7 (TNS -63.2) ps
+   eco, repair          repair_design changed nothing (scan_en released);
+                        no setup repair needed; 366 hold endpoints, 362 hold
+                        buffers to the 8 ps margin; every signal net rerouted
+   eco 7,512 s          rerouted_nets 115,722, router_violations 0
+   eco_swap 186 s       on the rerouted extraction: SS setup +1.0, SS hold +10.1,
+                        FF setup +255.3, FF hold +6.0 ps (TNS 0 at both corners);
+                        1 endpoint under the 2 ps target, 2 swaps
+                        after: SS setup +4.9, SS hold +10.1, FF setup +255.3,
+                        FF hold +6.0 ps
+   FF hold   +6.0 u_tracker.engine.lane_b.o_data[16]_reg -> u_tracker.engine.error[39]_reg
+             +6.1 u_history.hist_cand_d[25]_reg -> u_tracker.slot_d[25]_reg
+             +6.5 scan_in[13] -> u_frontend.g_cmul[0].product_im_re[10]_reg
+
+Unlike route-6 to route-8, the rerouted design has no negative slack at
+either corner before the clock ECO stage. FF hold is 2 ps under the flow's
+8 ps repair margin, which the clock ECO's hold pass takes up.
+
+Where the run stopped
+---------------------
+
+The run stopped after ``eco_swap`` so that the work could land within the
+session. The clock ECO stage (its split, hold and shift passes), the route
+report, the GDS and the sign-off run of the fifth freeze have not run. The
+build folder holds every database through ``swapped.odb``; ``make signoff
+THREADS=7`` continues from there when its inputs are unchanged.
+
 The scan enable tree in shift
 -----------------------------
 

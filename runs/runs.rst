@@ -231,11 +231,11 @@ the worst of SS and FF once the tree is built.
      - route-8.rst
    * - route-9
      - RTL cfdd3e6 (fifth freeze), from an empty folder; scan_en timed in shift, clock ECO in three passes
-     - global routing (detailed routing running at landing)
-     - -6.4 (global route)
-     - -0.060
-     - -8.0 (FF, global route)
+     - ECO and threshold swaps (clock ECO, GDS and sign-off not run)
+     - +4.9
+     - 0.000
+     - +6.0 (FF)
      - 0
-     - not run
-     - 21,761 (global route stage)
+     - 0 router markers (ECO reroute)
+     - 21,761 (route stage)
      - route-9.rst

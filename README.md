@@ -46,10 +46,12 @@ other, and the clock ECO stage ends with a pass in the `shift` mode that
 repairs hold there and reports the tree's insertion delay.
 
 Route-9 (runs/route-9.rst) builds cfdd3e6 from an empty folder with that
-flow. It had reached detailed routing when this landed, with no overflow
-and SS setup -6.4 ps at the global route. Its later stages and its sign-off
-run had not run, so no figure of the fifth freeze after global routing is
-given here.
+flow. It stopped after the threshold swaps so that this could land: routed
+and rerouted after the ECO with 0 router markers, and on that extraction SS
+setup +4.9 ps, SS hold +10.1 ps, FF setup +255.3 ps and FF hold +6.0 ps,
+with no negative slack at either corner. Its clock ECO stage, GDS and
+sign-off run have not run, so the fifth freeze is not signed off, and the
+target table below still gives release 1.0's figures.
 
 Route-8 (runs/route-8.rst) built the fourth freeze (a915b68, the norm step
 on Q's column 0) and its `make signoff` gave SIGNOFF FAIL on one check,
