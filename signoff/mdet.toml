@@ -27,11 +27,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after global placement"
 
+# The crossings below exist in both modes. The shift mode's constraints leave
+# scan_en free, so that its paths from the port are timed, and the crossing
+# search then sees the functional paths in that mode too, through the same
+# synchronizers.
+
 # Core reset input
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the modem's reset controller drives rst_n with no relation to clk; it enters a two-flop synchronizer"
 
 # Register access between the fabric and the core: a four-phase handshake
@@ -41,7 +46,7 @@ reason = "the modem's reset controller drives rst_n with no relation to clk; it 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regbank_fabric.bus_req_reg", "u_regbank_core.bus_ack_reg", "u_regbank_core.core_reset_flag_reg", "u_regbank_fabric.core_reset_ack_reg"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "handshake request, acknowledge, core-reset flag and its acknowledge, each into a two-flop synchronizer in the other domain"
 
 # Address, direction and write data stay in the fabric's registers from the
@@ -50,7 +55,7 @@ reason = "handshake request, acknowledge, core-reset flag and its acknowledge, e
 [[crossing]]
 scheme = "qualified"
 from = ["u_regbank_fabric.bus_addr[*]_reg", "u_regbank_fabric.bus_write_reg", "u_regbank_fabric.bus_wdata[*]_reg"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "held by the fabric from request to acknowledge; the core loads them on its synchronized request"
 
 # Read data and the error flag stay in the core's registers while the
@@ -59,7 +64,7 @@ reason = "held by the fabric from request to acknowledge; the core loads them on
 [[crossing]]
 scheme = "qualified"
 from = ["u_regbank_core.bus_rdata[*]_reg", "u_regbank_core.bus_err_reg"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "held by the core while the acknowledge is high; the fabric uses them on its synchronized acknowledge"
 
 # Inputs that the specification leaves unread (Interface, Register access and
