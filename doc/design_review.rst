@@ -298,7 +298,8 @@ the faults below. Each was fixed at its cause before the next build.
        of the new buffers' nets, then the same in the shift mode. If a
        partial reroute stops, every signal net is routed again.
      - ``runs/route-8.rst`` (one pass, and the hold pass rerun on its
-       database), route-9
+       database), ``runs/route-9.rst`` (45 hold buffers on the split
+       design, FF hold +8.0 ps at sign-off)
 
 Review of the changed specification
 -----------------------------------
@@ -492,5 +493,9 @@ commit cfdd3e6 (the fifth freeze).
      - ``shift`` has no case analysis, its core-to-fabric exceptions start
        at the core's registers, every electrical repair in the flow
        releases ``scan_en``, and the clock ECO stage repairs hold in
-       ``shift`` and reports the tree's insertion delay.
-     - route-9, sign-off timing in ``shift``
+       ``shift`` and reports the tree's insertion delay. With ``scan_en``
+       free, the crossing search sees the functional crossings in
+       ``shift`` too, and the sign-off configuration lists them in both
+       modes.
+     - ``runs/route-9.rst``, sign-off timing in ``shift`` (59,656 timed
+       endpoints, setup +2,128.8 ps at SS)

@@ -10,12 +10,13 @@ resets and scan sit on the west edge. Supplies enter on M9. This build has
 four front-end multipliers (``NUM_CMUL`` = 4), so each copy takes one vector
 every four core cycles (*Interface*, section Equalizer input).
 
-Most figures here come from run route-5, the layout of the netlist frozen
-at commit 011a2d8: its final database (``closed.odb``, the routed design
-after the ECO and the clock slew repair) and its whole sign-off run. The
+Most figures here come from run route-9, the layout of the netlist frozen
+at commit cfdd3e6 (the fifth freeze): its final database (``closed.odb``,
+the routed design after the ECO, the threshold swaps and the clock ECO) and
+its whole sign-off run. The
 outline and the pins are as fixed at the second freeze and were read from
-route-2's final database; the LEF check of route-5's views counts the same
-pins and supply shapes (runs/views-3.rst).
+route-2's final database; the LEF check of route-9's views counts the same
+pins and supply shapes (runs/views-4.rst).
 
 
 Outline and pins
@@ -149,18 +150,18 @@ core period and carry no data.
 
 ``scan_en`` is timed in the shift mode against ``clk``, from the port to the
 SE pin of each of the 11,768 scan flops and clock gates, through a buffer
-tree that the flow repairs like any other net. On route-9's
-clock tree database with placement parasitics, the delay from the port is
-71 to 351 ps at FF and 140 to 738 ps at SS, with 2,081 ps of setup slack
-and 29 ps of hold slack. The clock ECO stage writes the figures of the final
-database to ``build/mdet/eco_clock/scan_enable.txt``.
+tree that the flow repairs like any other net. On route-9's final
+database (routed extraction, the clock ECO's shift pass), the delay from the
+port is 66 to 398 ps at FF and 131 to 696 ps at SS, with 2,129.7 ps of setup
+slack at SS and 27.0 ps of hold slack at FF. The clock ECO stage writes these
+figures for each new layout to ``build/mdet/eco_clock/scan_enable.txt``.
 
 Because the budgets count from the registers, the parent must deliver the
 block's ``clk`` early by the block's own insertion delay, so that the block's
 registers and those of the equalizer and the demapper see the same edge. Any
 difference between the two comes out of the port budgets.
 
-.. list-table:: Mean clock arrival at the registers (route-5 clocks check, extracted)
+.. list-table:: Mean clock arrival at the registers (route-9 clocks check, extracted)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -169,18 +170,18 @@ difference between the two comes out of the port budgets.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 418.2
-     - 310.5
-     - 250.5
+     - 406.5
+     - 301.1
+     - 242.7
    * - ``hclk``
-     - 79.4
-     - 58.1
-     - 46.5
+     - 81.0
+     - 59.2
+     - 47.4
 
-In route-5 every port register arrives within 14.2 ps of the mean (shift
-mode; 11.2 ps in the functional mode at SS, at the ``dec_valid`` output
-register), inside the allowed skew (44.4 ps in the functional mode, 200 ps
-in the shift mode).
+In route-9 every port register of the functional mode arrives within
+20.8 ps of the mean (at SS, ``u_tracker.verdict_tag[0][7]_reg``), inside the
+allowed 44.4 ps. In the shift mode, where every scan flop counts as a port
+register, the widest is 37.2 ps (SS), inside the allowed 200 ps.
 
 
 Clocks and resets
@@ -344,14 +345,14 @@ would not fit inside the core, whose east edge is at x = 247.968 um, so
 
 The specification's static IR drop limit is 3% per rail, and the drop inside
 the block adds to the drop in the parent's grid up to the M9 pins, so the two
-share the limit. Sign-off's ir check of route-5 fed ``VDD`` over its 11 M9
-pins and ``VSS`` over its 12, with the workload's power at TT (43.9 mW).
-Sign-off's power check of route-5 gives the four SRAMs 24.6 mW
+share the limit. Sign-off's ir check of route-9 fed ``VDD`` over its 11 M9
+pins and ``VSS`` over its 12, with the workload's power at TT (43.8 mW).
+Sign-off's power check of route-9 gives the four SRAMs 24.6 mW
 (6.16 mW each) from their Liberty, an estimate. The ir check reports its
 percentage against the TT supply of 0.70 V, whereas the specification sets
 the limit at the SS supply of 0.63 V (18.9 mV). We take the tighter reading.
 
-.. list-table:: Static IR drop and the parent's share (route-5 sign-off run, estimate)
+.. list-table:: Static IR drop and the parent's share (route-9 sign-off run, estimate)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -361,20 +362,20 @@ the limit at the SS supply of 0.63 V (18.9 mV). We take the tighter reading.
      - Of 0.63 V
      - Left to the parent (of 18.9 mV)
    * - ``VDD``
-     - 13.4 mV
-     - 1.91%
-     - 2.13%
-     - 5.5 mV (0.87%)
+     - 13.3 mV
+     - 1.90%
+     - 2.11%
+     - 5.6 mV (0.89%)
    * - ``VSS``
      - 12.5 mV
-     - 1.79%
+     - 1.78%
      - 1.98%
      - 6.4 mV (1.02%)
 
 The worst point of both rails lies at the third SRAM from the west
 (``u_history.g_bank[2]``, x = 204.906 um, y = 44.064 um). The parent's grid
-from its supply to the M9 pins of each copy must therefore stay within 5.5 mV
-on each rail. Read against 0.70 V, as sign-off does, 7.6 mV would be left.
+from its supply to the M9 pins of each copy must therefore stay within 5.6 mV
+on each rail. Read against 0.70 V, as sign-off does, 7.7 mV would be left.
 
 
 Scan
@@ -387,7 +388,7 @@ is also the test enable of every clock gate, so every flop shifts while it is
 high. The resets are synchronous and enter through the flops' D logic, so
 they do not disturb the shift.
 
-.. list-table:: Scan chains (route-4, ``build/mdet/scan_chains.txt``)
+.. list-table:: Scan chains (route-9, ``build/mdet/scan_chains.txt``)
    :header-rows: 1
    :widths: 24 16 16 44
 
@@ -397,23 +398,24 @@ they do not disturb the shift.
      - Ports
    * - 0 to 15
      - ``clk``
-     - 720 on chains 0, 2, 4, 6, 9, 11 and 13, 719 on the others
+     - 721 on the even chains 0 to 14, 720 on the odd ones
      - ``scan_in[15:0]``, ``scan_out[15:0]``
    * - 16
      - ``hclk``
      - 98
      - ``scan_in[16]``, ``scan_out[16]``
 
-The chains hold 11,609 flops. A load of the longest chain takes 720 cycles,
-2.880 us at the 250 MHz shift clock. The flow writes each chain's flops in
+The chains hold 11,626 flops. A load of the longest chain takes 721 cycles,
+2.884 us at the 250 MHz shift clock. The flow writes each chain's flops in
 order from ``scan_in`` to ``scan_out`` to ``build/mdet/scan_chains.txt``,
 which changes with every placement, so the test team must take it from the
 same run as the netlist. The SRAMs are not in any chain.
 ``scripts/scan_shift.py`` flushes all 17 chains in gate-level simulation. It
 passed on route-1's final database (see its record), on route-2's
-placed and final databases, and in route-5's ``make signoff`` on its final
-database (``python3 scripts/scan_shift.py build/mdet/closed.odb
-build/mdet/scan_chains.txt``: 17 chains, 760 shifts at 4.0 ns, PASS). No ATPG has been run, and no fault coverage is claimed.
+placed and final databases, in route-5's ``make signoff`` on its final
+database, and in route-9's (``python3 scripts/scan_shift.py
+build/mdet/closed.odb build/mdet/scan_chains.txt``: 17 chains, 761 shifts at
+4.0 ns, PASS). No ATPG has been run, and no fault coverage is claimed.
 
 
 Views
@@ -460,9 +462,10 @@ The Liberty models are written from constraints without
 and the parent's own drivers are counted once. The clock-to-output arcs and
 the setup and hold checks at the inputs include the block's insertion delay.
 There is no model of the shift mode, and the parent's shift timing should use
-the netlist with the SPEF. The read-back of route-1's models against its flat
-timing is recorded in ``runs/views-1.rst``, and it must be repeated on each
-new final database.
+the netlist with the SPEF. The read-back of the models against flat timing
+runs in ``make views`` on each new final database; route-9's is recorded in
+``runs/views-4.rst`` (the models read up to 32.7 ps more slack than flat
+timing), and the causes of the differences in ``runs/views-1.rst``.
 
 
 Estimates
@@ -477,7 +480,7 @@ the power and the IR drop above. The SRAM has no layout either, so the
 parent's DRC and LVS see the four SRAMs as black boxes.
 
 
-Figures of route-5
+Figures of route-9
 ------------------
 
 .. list-table::
@@ -489,29 +492,29 @@ Figures of route-5
      - Source
    * - Latency, ``eq_valid`` to ``dec_valid``
      - 19 cycles (16.889 ns at 888.9 ps), fixed, limit 26
-     - testbench runs of the sign-off run of route-5 (runs/latency-fanout.rst)
+     - testbench runs of the sign-off run of route-9
    * - Loads per decision or factor register
-     - 14 on decisions, 10 on the active factors, 14 on the shadow and 10
+     - 14 on decisions, 13 on the active factors, 16 on the shadow and 12
        on the working copy, limit 16
-     - ``scripts/fanout_report.py`` on the final database of route-5
+     - ``scripts/fanout_report.py`` on the final database of route-9
    * - Setup at SS, extracted
-     - WNS +5.6 ps, TNS 0
-     - sign-off run of route-5
+     - WNS +4.9 ps, TNS 0
+     - sign-off run of route-9
    * - Hold, extracted
-     - +12.9 ps at SS, +13.0 ps at TT, +1.3 ps at FF
-     - sign-off run of route-5
+     - +16.7 ps at SS, +11.8 ps at TT, +8.0 ps at FF
+     - sign-off run of route-9
    * - Clock pin slew at TT
-     - 52.0 ps, limit 60
-     - sign-off run of route-5
+     - 54.8 ps, limit 60
+     - sign-off run of route-9
    * - Power, workload at TT (estimate)
-     - 43.9 mW for one copy, at one vector every four cycles
-     - sign-off run of route-5
+     - 43.8 mW for one copy, at one vector every four cycles
+     - sign-off run of route-9
    * - Static IR drop (estimate)
-     - 13.4 mV on ``VDD``, 12.5 mV on ``VSS``
-     - sign-off run of route-5
+     - 13.3 mV on ``VDD``, 12.5 mV on ``VSS``
+     - sign-off run of route-9
    * - Placed cells, utilization
-     - 115,899 cells, 57.3%
-     - sign-off run of route-5
+     - 117,407 cells, 57.6%
+     - sign-off run of route-9
    * - Throughput at ``NUM_CMUL`` = 4
      - one vector every 4 cycles
-     - testbench workload run in the sign-off run of route-5
+     - testbench workload run in the sign-off run of route-9

@@ -78,17 +78,70 @@ Unlike route-6 to route-8, the rerouted design has no negative slack at
 either corner before the clock ECO stage. FF hold is 2 ps under the flow's
 8 ps repair margin, which the clock ECO's hold pass takes up.
 
-Where the run stopped
----------------------
+The clock ECO, GDS and sign-off
+-------------------------------
 
-The run stopped after ``eco_swap`` so that the work could land within the
-session. The clock ECO stage (its split, hold and shift passes), the route
-report, the GDS and the sign-off run of the fifth freeze have not run. The
-build folder holds every database through ``swapped.odb``; ``make signoff
-THREADS=7`` continues from there when its inputs are unchanged.
+The run stopped after ``eco_swap`` in one session so that the work could
+land, and went on in the next from the same build folder: ``make signoff
+THREADS=7`` at commit 1413648 ran synthesis again (the bench list in
+``design.json`` had changed since the run began), found the netlist
+identical to the one laid out, and took up the run at the clock ECO.
+
+.. code-block:: text
+
+   eco_clock 7,139 s    three passes, each rerouting only the nets it touched
+   split pass           4 clock pins' groups over 55 ps at TT, all on leaves of
+                        u_history.u_write_gate (worst 99.9 ps); 4 buffers,
+                        8 nets rerouted, 0 router markers
+   hold pass (func)     on the split design's extraction: FF hold +3.6 ps;
+                        45 hold buffers to the 8 ps margin, 90 nets rerouted,
+                        0 router markers
+   shift pass           on the held design's extraction: setup +2,129.7 ps,
+                        hold +8.0 ps; no buffer needed
+   clock slew after     max 54.8 ps at TT, 0 of 11,630 pins over 55 ps
+   route_report 257 s   slow max +4.9, slow min +16.7, fast max +255.4,
+                        fast min +8.0 ps (TNS 0 at both corners)
+   gds 31 s
+
+.. image:: img/route-9.png
+   :width: 400
+
+Sign-off
+--------
+
+The first ``signoff run signoff/mdet.toml`` (inside ``make signoff``, at
+1413648) failed three checks, none of them on the layout:
+
+- ``slack``: nothing failed under the pending row of route-8's FF hold miss,
+  which sign-off asks to remove. Slack passed at every corner of both modes:
+  SS setup +4.9 ps, FF hold +8.0 ps in ``func``; ``shift`` setup +2,128.8 ps
+  at SS.
+- ``crossings``: 80 crossings unlisted in ``shift``. With ``scan_en`` free in
+  that mode's constraints, the crossing search sees the functional crossings
+  there too; the entries named only ``func``. Listed in both modes (commit
+  8c62cba), the check passed (8 of 8) on the same database.
+- ``record``: the shift mode now times ``scan_en``, so timed endpoints rose
+  from 47,818 to 59,656 and exceptions fell from 16 to 15 against the
+  record of route-5.
+
+Every other check passed, among them lvs, drc (84 windows, 0 markers in
+judged rules), electrical, clocks (port skew at most 20.8 ps at SS in
+``func``, clock pin slew 54.8 ps at TT), ir (VDD 1.90%, VSS 1.78%), power
+(43.8 mW at TT) and gatesim (24 of 24).
 
 The scan enable tree in shift
 -----------------------------
+
+The clock ECO's shift pass reports the tree from the ``scan_en`` port to
+the 11,768 SE pins and clock-gate test enables on the routed extraction of
+the held design (``eco_clock/scan_enable.txt``):
+
+.. code-block:: text
+
+   slow hold  endpoints 11768 insertion_ps 131.2 to 582.7 worst_slack_ps 61.0
+   slow setup endpoints 11768 insertion_ps 150.2 to 695.7 worst_slack_ps 2129.7
+   fast hold  endpoints 11768 insertion_ps 66.2 to 326.3 worst_slack_ps 27.0
+   fast setup endpoints 11768 insertion_ps 76.2 to 397.7 worst_slack_ps 2483.4
 
 Before the run reached the clock ECO, the stage's shift pass ran as a check
 on a copy of route-9's clock tree database, with parasitics estimated from
@@ -123,3 +176,11 @@ items), and ``size`` passed (104,330 cells in sign-off's count). The checks
 that read the final database (the final netlist's simulation, equivalence,
 rtl, structure and crossings) could not run without it and failed for that
 reason alone, as a check that cannot run must.
+
+``signoff run signoff/mdet.toml --record`` at 8c62cba, on the same final
+database, then gave SIGNOFF PASS (28 checks passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, and record, whose figures that run writes
+to runs/signoff.csv). The own checks of the first ``make signoff`` all
+passed: floorplan, fanout (at most 16 loads, on a shadow threshold
+register), SLVT (7.0%), scan shift (17 chains, 761 shifts), four-state, bad
+inputs, tracking loop, write_go proof, report and views (runs/views-4.rst).

@@ -231,10 +231,10 @@ the worst of SS and FF once the tree is built.
      - route-8.rst
    * - route-9
      - RTL cfdd3e6 (fifth freeze), from an empty folder; scan_en timed in shift, clock ECO in three passes
-     - ECO and threshold swaps (clock ECO, GDS and sign-off not run)
+     - GDS and a whole sign-off run (SIGNOFF PASS with --record at 8c62cba)
      - +4.9
      - 0.000
-     - +6.0 (FF)
+     - +8.0 (FF)
      - 0
      - 0 router markers (ECO reroute)
      - 21,761 (route stage)

@@ -16,109 +16,104 @@ with four complex multipliers in the front end (`NUM_CMUL` = 4). The
 8-multiplier schedule, one vector every two cycles, stays behind the
 parameter (`make bench8`).
 
-![Routed layout](runs/img/route-5.png)
+![Routed layout](runs/img/route-9.png)
 
-The picture is the final database of run route-5 (250.128 um by 158.220 um,
+The picture is the final database of run route-9 (250.128 um by 158.220 um,
 power wires hidden): the tracker fills the west half, the four SRAMs stand
 along the south edge in the east.
 
 ## Status
 
-**Release 1.0 (commit cb06e55) is signed off: SIGNOFF PASS for `mdet`.**
-`make signoff` on a checkout of cb06e55 gave SIGNOFF PASS (29 checks passed,
-5 not applicable), and so did `signoff run signoff/mdet.toml --release` on
-the same database. One of the project's own checks fails there:
-`tracking_loop`, the drift of Q.
+**Main, at the fifth RTL freeze (commit cfdd3e6), is signed off: SIGNOFF
+PASS for `mdet` (run route-9).** `signoff run signoff/mdet.toml --record`
+on route-9's final database at commit 8c62cba gave SIGNOFF PASS (28 checks
+passed; 6 not applicable, `record` among them, since that run writes the
+record), and every own check of `make signoff` passed on the same database
+(floorplan, fanout, SLVT, scan shift, four-state, bad inputs, tracking loop,
+write_go proof, latency and fanout report, views).
 
-**The RTL on main is newer than the release and is not signed off yet.**
-RTL freeze was declared again at commit cfdd3e6 (the fifth freeze). Its
-changes mend three faults found at the ports (design review F1 to F3): an
-`HSTATUS` read could show `CORE_READY` 0 with `CORE_RESET` 0 as a core reset
-began or right after a fabric reset, a read right behind a W1C of `HSTATUS`
-returned the value from before the write, and `BUSY` and `SWAP_LOCK` read 0
-at the first edge of a swap lock, where a factor write was performed. The
-bench runs `hstatus` and `swap_lock` fail on the RTL before the mend and
-pass on it, and `signoff run --only lock,design,bench,coverage,mutants`
-passes on it. The `shift` constraints no longer hold `scan_en` at 1, so its
-path from the port to every SE pin and clock-gate test enable is timed
-against the 1.0 ns tester budget (F4); the flow repairs that net like any
-other, and the clock ECO stage ends with a pass in the `shift` mode that
-repairs hold there and reports the tree's insertion delay.
+**Release 1.0 (commit cb06e55) is signed off as well**, on the third freeze
+(011a2d8) and run route-5: `make signoff` on a checkout of cb06e55 gave
+SIGNOFF PASS (29 checks passed, 5 not applicable), and so did `signoff run
+signoff/mdet.toml --release` on the same database. One of the project's own
+checks fails there: `tracking_loop`, the drift of Q, which the norm step of
+the fourth freeze (a915b68) mends.
 
-Route-9 (runs/route-9.rst) builds cfdd3e6 from an empty folder with that
-flow. It stopped after the threshold swaps so that this could land: routed
-and rerouted after the ECO with 0 router markers, and on that extraction SS
-setup +4.9 ps, SS hold +10.1 ps, FF setup +255.3 ps and FF hold +6.0 ps,
-with no negative slack at either corner. Its clock ECO stage, GDS and
-sign-off run have not run, so the fifth freeze is not signed off, and the
-target table below still gives release 1.0's figures.
+The fifth freeze mends three faults found at the ports (design review F1 to
+F3): an `HSTATUS` read could show `CORE_READY` 0 with `CORE_RESET` 0 as a
+core reset began or right after a fabric reset, a read right behind a W1C
+of `HSTATUS` returned the value from before the write, and `BUSY` and
+`SWAP_LOCK` read 0 at the first edge of a swap lock, where a factor write
+was performed. The bench runs `hstatus` and `swap_lock` fail on the RTL
+before the mend and pass on it. The `shift` constraints no longer hold
+`scan_en` at 1, so its path from the port to every SE pin and clock-gate
+test enable is timed against the 1.0 ns tester budget (F4); the flow
+repairs that net like any other, and the clock ECO stage ends with a pass
+in the `shift` mode that repairs hold there and reports the tree's
+insertion delay (66 to 398 ps at FF, 131 to 696 ps at SS in route-9, with
+2,129.7 ps of setup and 27.0 ps of hold slack).
 
-Route-8 (runs/route-8.rst) built the fourth freeze (a915b68, the norm step
-on Q's column 0) and its `make signoff` gave SIGNOFF FAIL on one check,
-`slack`: hold at FF -4.6 ps on one scan input of 23,843 endpoints in both
-modes. The clock ECO stage had repaired hold before its own reroute and
-extraction, so it missed the wire of its new clock buffer. The stage now
-repairs hold on the extraction of the split design; the same repair run
-once more on route-8's database read FF hold +8.1 ps. That miss stands in
-`signoff/pending` until a sign-off run of main shows it gone.
+Route-9 (runs/route-9.rst) built cfdd3e6 from an empty folder on 7 threads
+over two sessions: synthesis to the threshold swaps in the first, then the
+clock ECO (its leaf split, hold and shift passes), the route report, the
+GDS and sign-off in the second, in the same build folder, where make found
+every earlier stage's inputs unchanged (synthesis ran again and gave the
+same netlist). Its first sign-off run failed three checks, none on the
+layout: `slack` asked to remove the pending row of route-8's FF hold miss,
+under which nothing failed any more; `crossings` found the functional
+crossings unlisted in the `shift` mode, now that `scan_en` is free there
+(listed in both modes at 8c62cba); and `record` found the timed endpoints
+of the `shift` mode's `scan_en` paths (59,656 against 47,818). The run
+`signoff run signoff/mdet.toml --record` at 8c62cba then gave SIGNOFF PASS
+and wrote runs/signoff.csv.
 
-Route-5 is route-4's build of the third RTL freeze (commit 011a2d8),
-continued at commit 8365e75 with one new stage after the ECO: a clock slew
-repair on the routed database (`flow/eco_clock.tcl`), which gave two groups
-of far clock sinks a buffer of their own and rerouted four clock nets. Every
-stage up to the ECO is route-4's, built with 7 threads from a clean clone of
-de792f3 into an empty build folder; make found their inputs unchanged at
-8365e75 and did not run them again. Its sign-off run with `--record`
-(runs/signoff.csv) passed every check but for the stale `mdet:clocks` row,
-which was then removed. `make signoff` then ran on a checkout of cb06e55 in
-the same build folder: it found every stage up to date, and gave SIGNOFF PASS
-and the own checks' verdicts (floorplan, fanout, SLVT, scan shift, four-state,
-bad inputs, write_go proof, latency and fanout report and views pass;
-`tracking_loop` fails). A build of cb06e55 from an empty folder has not been
-run; route-4's was, at de792f3, and no input of the stages it built has
-changed since.
+Route-8 (runs/route-8.rst) built the fourth freeze (a915b68) and its `make
+signoff` gave SIGNOFF FAIL on one check, `slack`: hold at FF -4.6 ps on one
+scan input, because the clock ECO stage repaired hold before its own
+reroute. The stage now repairs hold on the extraction of the split design;
+in route-9 that pass inserted 45 hold buffers and left FF hold at +8.0 ps.
 
 The outline is the one fixed at the second freeze: a die of 250.128 x
 158.220 um (39,575.3 um2, inside the locked 41,015.3 um2) and a core of
-245.808 x 153.900 um. The netlist of a915b68 fills it to 53.7% at the
+245.808 x 153.900 um. The netlist of cfdd3e6 fills it to 53.8% at the
 floorplan. doc/specification.rst gives the reasons for each change since the
-first freeze (50e1371, eight multipliers), the second (1109eaa) and the
-third (011a2d8, the RTL of release 1.0).
+first freeze (50e1371, eight multipliers), the second (1109eaa), the
+third (011a2d8, the RTL of release 1.0), the fourth (a915b68) and the fifth
+(cfdd3e6).
 
-Figures of release 1.0, from route-5's sign-off run (`signoff run
-signoff/mdet.toml --record` on a checkout of b7df21e, whose flow is that of
-8365e75) unless a row says otherwise:
+Figures of the fifth freeze, from route-9's sign-off run (`signoff run
+signoff/mdet.toml --record` at 8c62cba on route-9's final database) unless
+a row says otherwise; release 1.0's figures are in runs/route-5.rst:
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, extracted | 888.9 ps | setup WNS +5.6 ps, TNS 0 | route-5, 8365e75 |
-| Hold at SS, TT and FF, extracted, 8 ps hold uncertainty included | met | SS +12.9 ps, TT +13.0 ps, FF +1.3 ps (under the flow's own 8 ps repair margin at FF) | route-5, 8365e75 |
-| Port budgets (eq 400, dec 355, vd 445, AHB 1,250 ps) | in the SDC through `at_mean_arrival` | met; port registers at most 14.2 ps from the mean clock arrival | route-5 (clocks check) |
-| Clock insertion and spread at SS, extracted | | mean 418.3 ps, skew 70.3 ps | route-5 (clocks check) |
-| Clock pin slew at TT | at most 60 ps | 52.0 ps, 0 of 11,609 pins over | route-5 (clocks check) |
-| Vector in to decisions out | at most 26 cycles, fixed | 19 cycles on every vector of every run | route-5 (bench check) |
-| Throughput (interval x multipliers) | at most 16 | 4 x 4 = 16 (one vector every four cycles) | route-5 (bench workload) |
-| Loads per decision or factor register | at most 16 | 14 on a decision register, 10 on an active factor register, 14 on the shadow, 10 on the working copy | route-5, `scripts/fanout_report.py` on the final database |
-| SLVT share | at most 35% | 6.9% (8,016 of 115,899 cells), `scripts/slvt_share.py` on the final database | route-5 |
-| Starting utilization | 54% | 54.0% at the derivation, 53.6% with route-4's netlist in the fixed outline | floorplan of route-4 |
-| Cells | about 50,000 planned (corrected to the measured count), ceiling 100,000 | 101,512 synthesized (tracker 53,081; sign-off's count of the netlist 103,396); 102,447 at cfdd3e6 (tracker 53,866) | synthesis of route-4, de792f3; synthesis of route-9, cfdd3e6 |
-| Outline | about 1.6:1, long edge north, at most 41,015.3 um2 | die 250.128 x 158.220 um (39,575.3 um2), core 245.808 x 153.900 um | route-5 |
-| Power, workload at 888.9 ps | recorded | 43.9 mW at TT (SRAMs 24.6 mW from their Liberty, an estimate) | route-5 |
-| Static IR drop per rail, fed from the M9 pins | 3% | VDD 1.91%, VSS 1.79% against the TT supply (an estimate) | route-5 |
-| Detailed routing | no marker | 0 router markers; DRC (no rule beyond a stock block's) and LVS pass | route-5 |
+| Core clock at SS, 0.63 V, 100 C, extracted | 888.9 ps | setup WNS +4.9 ps, TNS 0 | route-9, cfdd3e6 |
+| Hold at SS, TT and FF, extracted, 8 ps hold uncertainty included | met | SS +16.7 ps, TT +11.8 ps, FF +8.0 ps | route-9, cfdd3e6 |
+| Shift mode at 250 MHz, `scan_en` included | met | setup +2,128.8 ps at SS, hold as in `func` (FF +8.0 ps); `scan_en` hold slack 27.0 ps at FF | route-9, cfdd3e6 |
+| Port budgets (eq 400, dec 355, vd 445, AHB 1,250 ps) | in the SDC through `at_mean_arrival` | met; port registers at most 20.8 ps from the mean clock arrival in `func` (limit 44.4 ps) | route-9 (clocks check) |
+| Clock insertion and spread at SS, extracted | | mean 406.5 ps, skew 65.1 ps | route-9 (clocks check) |
+| Clock pin slew at TT | at most 60 ps | 54.8 ps, 0 of 11,626 pins over | route-9 (clocks check) |
+| Vector in to decisions out | at most 26 cycles, fixed | 19 cycles on every vector of every run | route-9 (bench check) |
+| Throughput (interval x multipliers) | at most 16 | 4 x 4 = 16 (one vector every four cycles) | route-9 (bench workload) |
+| Loads per decision or factor register | at most 16 | 14 on a decision register, 13 on an active factor register, 16 on the shadow, 12 on the working copy | route-9, `scripts/fanout_report.py` on the final database |
+| SLVT share | at most 35% | 7.0% (8,274 of 117,407 cells), `scripts/slvt_share.py` on the final database | route-9 |
+| Starting utilization | 54% | 54.0% at the derivation, 53.8% with cfdd3e6's netlist in the fixed outline | floorplan of route-9 |
+| Cells | about 50,000 planned (corrected to the measured count), ceiling 100,000 | 102,447 synthesized (tracker 53,866; sign-off's count of the netlist 104,331) | synthesis of route-9, cfdd3e6 |
+| Outline | about 1.6:1, long edge north, at most 41,015.3 um2 | die 250.128 x 158.220 um (39,575.3 um2), core 245.808 x 153.900 um | route-9 |
+| Power, workload at 888.9 ps | recorded | 43.8 mW at TT (SRAMs 24.6 mW from their Liberty, an estimate) | route-9 |
+| Static IR drop per rail, fed from the M9 pins | 3% | VDD 1.90%, VSS 1.78% against the TT supply (an estimate) | route-9 |
+| Detailed routing | no marker | 0 router markers; DRC (no rule beyond a stock block's) and LVS pass | route-9 |
 
 What is closed: the specification with the four-multiplier schedule, the
 bit-exact model, the RTL, the twelve-run testbench with mutants and coverage,
 the constraints of both modes, the flow from synthesis to GDS with its
 floorplan, grid, scan chains, clock trees, ECO, threshold swaps and clock
 slew repair, the latency and fanout report, and the hand-off views with
-their read-back (runs/views-3.rst). What is open on main is listed in
+their read-back (runs/views-4.rst for route-9). What is open on main is listed in
 `signoff/pending` with its figure:
 
 - `cell_count`: 102,447 synthesized cells at cfdd3e6 against the planned
   50,000, with the tracker (53,866) as the cause.
-- `mdet:slack`: route-8's FF hold miss of -4.6 ps at a915b68, with the
-  flow's mend not yet through a sign-off run.
 
 The `tracking_loop` row was removed at a915b68, where the script passes.
 In release 1.0 it still fails (1.32e-1 after 100,000 runs).
@@ -139,12 +134,16 @@ identity. In release 1.0 it survives.
 
 Known weaknesses, found in these runs:
 
-- Hold at FF is +1.3 ps in route-5, inside the 8 ps hold uncertainty that
-  the SDC carries but under the 8 ps margin to which the flow's ECO repairs:
-  the clock slew repair delays the capture clock of fifteen `decisions`
-  registers, whose scan inputs are the closest paths (runs/route-5.rst).
-  Flat timing at the level above read hold 4 to 6 ps worse elsewhere; a
-  parent should time hold across this block flat.
+- Hold at FF is +8.0 ps in route-9, exactly the flow's repair margin, and
+  setup at SS +4.9 ps: the block closes with little to spare at either
+  corner. In release 1.0 (route-5) hold at FF is +1.3 ps. Flat timing at
+  the level above read hold 4 to 6 ps worse elsewhere; a parent should time
+  hold across this block flat.
+- A `make signoff` from an empty build folder takes about eight hours on 7
+  threads on this machine (route-9: 25,881 s of stages, detailed routing and
+  the ECO's full reroute 4 h of it, the clock ECO's three partial reroutes
+  2 h, then about 35 minutes of sign-off and the own checks), so it does not
+  fit in one working session here; route-9 ran over two.
 - The cause of the clock slew miss sits in the tree step: the tree builder
   gave two leaf buffers of a 48-register gated branch two sink groups 40 to
   50 um apart each. The repair is an ECO on the routed database, and the
@@ -158,7 +157,9 @@ Known weaknesses, found in these runs:
   -4.8 ps after its reroute) is repaired in a pass of its own on the split
   design's extraction; in route-8 one pass repaired it before the split's
   reroute, on the split nets without wire, and left FF hold at -4.6 ps.
-  Route-9 on the tree stage split two leaves by location.
+  Route-9 on the tree stage split two leaves by location, and its clock
+  ECO still split four leaves of the history unit's write gate (worst pin
+  99.9 ps before, 54.8 ps after).
 - The useful-skew step (`flow/eco_skew.tcl`) undoes part of the balancing
   on the branches it trims, so the paths they launch lose hold, which the
   ECO's hold repair then buys back with buffers. It judges each removal on
@@ -168,21 +169,21 @@ Known weaknesses, found in these runs:
   mostly for scan shifts between the factor store's threshold registers and
   the shadow, whose gated branches lie about 95 ps apart at SS.
 - The ECO routes every signal net again, because a partial reroute stopped
-  with DRT-1231 (runs/eco-trial.rst). It costs a full detailed route (about
-  100 minutes on this machine) and moves wires after the repair, so the
-  threshold swaps after it (`flow/eco_swap.tcl`) must take up what the
-  reroute loses. The clock slew stage's partial reroute of four clock nets
-  routed clean, but took 41 minutes. That stage's hold buffers go
-  through the same kind of partial reroute, in each of its passes, where the
-  route-1 trial met DRT-1231; if one stops, the pass routes every signal
-  net again (about 100 more minutes). Route-8's one pass rerouted 53 nets
-  with 0 markers.
+  with DRT-1231 (runs/eco-trial.rst). It costs a full detailed route (the
+  ECO stage took 7,512 s in route-9) and moves wires after the repair, so
+  the threshold swaps after it (`flow/eco_swap.tcl`) must take up what the
+  reroute loses. The clock ECO's passes reroute only the nets they touch,
+  where the route-1 trial met DRT-1231; if one stops, the pass routes every
+  signal net again (about 100 more minutes). In route-9 the split pass
+  rerouted 8 nets and the hold pass 90, each with 0 markers, and the stage
+  took 7,139 s, since even a partial reroute runs the router over the whole
+  design.
 - In route-4 the hold repair after the tree put a buffer on the output of
   the tracker engine's job register, in front of the job decode, where it
   delays every setup path from that register (runs/route-4.rst).
 - The Liberty models from `make views` carry no OCV derate and read up to
-  32.5 ps more setup and 32.4 ps more hold slack than flat timing
-  (runs/views-3.rst): time hold across the block's edge flat.
+  31.9 ps more setup and 32.7 ps more hold slack than flat timing
+  (runs/views-4.rst, route-9): time hold across the block's edge flat.
 - The trunk rule has double spacing but minimum width: ASAP7's width tables
   allow no width between the minimum and five times it.
 - route-3's hand-read global-route setup (-14.0 ps) differs from route-4's
@@ -209,9 +210,8 @@ other, and global placement gained nothing from 14 threads, so the aim of
 20 minutes is not met. Coverage stands at 97.6% of lines and 95.0% of
 branches (cfdd3e6).
 
-`make signoff` rebuilds every stage from the committed files (about three and
-a half hours on 7 threads on the earlier machine, and about five on this
-one), then runs `signoff run signoff/mdet.toml` and our
+`make signoff` rebuilds every stage from the committed files (about seven
+hours on 7 threads on this machine for route-9's stages), then runs `signoff run signoff/mdet.toml` and our
 own checks: the floorplan check, loads per decision and factor register, the
 SLVT share, the scan shift simulation of the final database, the four-state
 reset check, the bad-input runs, the tracking-loop study, the write_go proof,
