@@ -870,8 +870,8 @@ changes are the ``HSTATUS`` read value and ``BUSY`` and ``SWAP_LOCK`` at the
 first edge of a swap lock (design review F1 to F3). The outline stays as
 fixed at the second freeze, and the netlist of route-9 (102,447 cells) fills
 it to 53.8% at the floorplan. Route-9 builds cfdd3e6 from an empty folder,
-and its sign-off run (``signoff run signoff/mdet.toml --record`` at 8c62cba)
-gave SIGNOFF PASS for ``mdet``.
+and ``make signoff`` on a checkout of 23759af gave SIGNOFF PASS for
+``mdet`` on it.
 The fourth freeze, commit a915b68, added the norm step on Q's column 0, for
 the reason that ``scripts/tracking_loop.py`` failed on the drift of Q
 (design review S2), and is the RTL of runs route-6 to route-8. The third freeze, commit 011a2d8, is the RTL of runs

@@ -184,3 +184,10 @@ to runs/signoff.csv). The own checks of the first ``make signoff`` all
 passed: floorplan, fanout (at most 16 loads, on a shadow threshold
 register), SLVT (7.0%), scan shift (17 chains, 761 shifts), four-state, bad
 inputs, tracking loop, write_go proof, report and views (runs/views-4.rst).
+
+``make signoff THREADS=7`` on a clean checkout of 23759af (this record's
+sign-off text, the new runs/signoff.csv and the crossing entries of
+8c62cba), in the same build folder, found every stage up to date and gave
+SIGNOFF PASS for ``mdet`` (29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults), with ``record`` passing against the new record,
+and PASS for every own check in ``build/mdet/own_checks.txt``.

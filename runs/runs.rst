@@ -231,7 +231,7 @@ the worst of SS and FF once the tree is built.
      - route-8.rst
    * - route-9
      - RTL cfdd3e6 (fifth freeze), from an empty folder; scan_en timed in shift, clock ECO in three passes
-     - GDS and a whole sign-off run (SIGNOFF PASS with --record at 8c62cba)
+     - GDS and sign-off (SIGNOFF PASS: --record at 8c62cba, make signoff at 23759af)
      - +4.9
      - 0.000
      - +8.0 (FF)

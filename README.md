@@ -25,12 +25,14 @@ along the south edge in the east.
 ## Status
 
 **Main, at the fifth RTL freeze (commit cfdd3e6), is signed off: SIGNOFF
-PASS for `mdet` (run route-9).** `signoff run signoff/mdet.toml --record`
-on route-9's final database at commit 8c62cba gave SIGNOFF PASS (28 checks
-passed; 6 not applicable, `record` among them, since that run writes the
-record), and every own check of `make signoff` passed on the same database
-(floorplan, fanout, SLVT, scan shift, four-state, bad inputs, tracking loop,
-write_go proof, latency and fanout report, views).
+PASS for `mdet` (run route-9).** `make signoff THREADS=7` on a clean
+checkout of commit 23759af, in route-9's build folder, found every stage up
+to date and gave SIGNOFF PASS (29 checks passed, 5 not applicable: frozen,
+antenna, rebuilt, levels, faults), and every own check passed: floorplan,
+fanout, SLVT, scan shift, four-state, bad inputs, tracking loop, write_go
+proof, latency and fanout report, views. Before it, `signoff run
+signoff/mdet.toml --record` on the same database at 8c62cba gave SIGNOFF
+PASS and wrote runs/signoff.csv.
 
 **Release 1.0 (commit cb06e55) is signed off as well**, on the third freeze
 (011a2d8) and run route-5: `make signoff` on a checkout of cb06e55 gave
